@@ -1,0 +1,48 @@
+{
+  "top": "txdfe_top",
+  "files": [
+    "rtl/txdfe_pkg.sv",
+    "rtl/txdfe_interp_pkg.sv",
+    "rtl/txdfe_clock_gate.sv",
+    "rtl/txdfe_sync.sv",
+    "rtl/txdfe_notch.sv",
+    "rtl/txdfe_nco_table.sv",
+    "rtl/txdfe_nco.sv",
+    "rtl/txdfe_mixer.sv",
+    "rtl/txdfe_interp.sv",
+    "rtl/txdfe_stream.sv",
+    "rtl/txdfe_rate_fifo.sv",
+    "rtl/txdfe_tile_config.sv",
+    "rtl/txdfe_tile.sv",
+    "rtl/txdfe_cdc_handshake.sv",
+    "rtl/txdfe_apb.sv",
+    "rtl/txdfe_nco_regs.sv",
+    "rtl/txdfe_coef_ram.sv",
+    "rtl/txdfe_coef_loader.sv",
+    "rtl/txdfe_port_in.sv",
+    "rtl/txdfe_port_out.sv",
+    "rtl/txdfe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "txdfe_tb",
+    "files": ["tb/txdfe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/txdfe_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/txdfe_top/config.mk", "sdc": ["flow/sdc/txdfe_top.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

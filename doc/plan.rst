@@ -1,0 +1,421 @@
+Borkum-TXDFE implementation plan
+================================
+
+Borkum-TXDFE shapes the transmit baseband of all 16 chains of the access point's two 6 GHz radios. Each chain takes
+640 MSps of 12-bit complex samples from the modem, nulls punctured 20 MHz subchannels with cascaded complex notch
+sections, shifts the signal with its own NCO, interpolates by 5 with a 30-tap linear-phase filter and hands the DAC
+interface three 14-bit complex samples every cycle (3.2 GS/s). The block runs at 1.0667 GHz (937.5 ps) on ASAP7 and is
+built in two levels: ``txdfe_tile``, hardened once and placed 16 times, and ``txdfe_top`` with the port registers, the
+APB slave, the NCO registers, two coefficient loaders and their SRAMs. Chains 0 to 7 belong to radio 0 and chains 8 to 15
+to radio 1.
+
+Ports and registers are specified in the interface notes (Borkum-TXDFE interface specification). This plan fixes the
+formats, the timing of every stage and the budgets that the implementation is held to.
+
+Number formats
+--------------
+
+Qm.f is a two's complement number with m integer bits (sign included) and f fraction bits. Every requantization rounds
+half up, that is ``floor(v + 1/2)`` at the new resolution, and then saturates to the new width. No other step rounds or
+saturates. Complex products are formed exactly before the rounding that follows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - format
+     - notes
+   * - modem I, Q
+     - 12
+     - Q1.11
+     - extended to Q2.14 at the first section by three zero bits
+   * - notch zero z (re, im)
+     - 10
+     - Q2.8
+     - from the SRAM
+   * - notch pole p (re, im)
+     - 8
+     - Q1.7
+     - from the SRAM, software keeps abs(p) below 1
+   * - squared pole q = p^2 (re, im)
+     - 16
+     - Q2.14
+     - formed by the loader, exact for abs(p) below 1, saturated otherwise
+   * - notch u and w
+     - 18
+     - Q4.14
+     - rounded and saturated
+   * - notch output and state y
+     - 16
+     - Q2.14
+     - rounded and saturated
+   * - NCO phase and frequency word
+     - 24
+     - unsigned, 2^24 is one turn
+     -
+   * - NCO cosine and sine
+     - 12
+     - Q1.11
+     - table values, range -2047 to 2047
+   * - mixer output
+     - 16
+     - Q2.14
+     - rounded and saturated
+   * - interpolator taps
+     - 14
+     - Q2.12
+     - constants, 15 distinct values
+   * - DAC I, Q
+     - 14
+     - Q1.13
+     - rounded and saturated
+
+Tile data path
+--------------
+
+Every pipeline register advances every cycle and carries a valid bit beside the data. Only state loads on the valid:
+the notch history, the two notch loop registers, the interpolator's partial sums and the rate converter's buffer. State
+registers are enabled by clock gates (``txdfe_clock_gate``), never by a multiplexer in the loop. Each tile processes one
+chain. In the equations below, n counts the valid samples of a packet or stream and x[-1], u[-1], y[-1] and y[-2] are
+zero at its first sample.
+
+Notch section
+~~~~~~~~~~~~~
+
+A section computes y[n] = p y[n-1] + x[n] - z x[n-1] in look-ahead form, so that its feedback spans two registers:
+
+.. code-block:: text
+
+   u[n] = sat18( round( x[n] * 2^8  - z * x[n-1], 8 ) )              Q4.14
+   w[n] = sat18( round( u[n] * 2^7  + p * u[n-1], 7 ) )              Q4.14
+   y[n] = sat16( round( w[n] * 2^14 + q * y[n-2], 14 ) )             Q2.14
+
+round(v, k) divides the exact integer v by 2^k and rounds half up. Products are complex, for example
+``re(z * x) = z.re x.re - z.im x.im`` and ``im(z * x) = z.re x.im + z.im x.re``, and the real and imaginary parts are
+rounded and saturated separately. The output of one section is the input x of the next. A section whose set has z = 0
+and p = 0 passes its input unchanged, so a bypassed section keeps its latency.
+
+The section has four registers in the forward path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads
+   * - u
+     - every cycle, from x and the history x[n-1]
+   * - w
+     - every cycle, from u and the history u[n-1]
+   * - loop
+     - y[n] on the valid, from w and the carry-save partial products of q y[n-2]
+   * - section output
+     - every cycle, a copy of y with its valid
+
+The loop is two registers loaded on the same valid. The first holds the partial products of q times the newest y,
+the second holds y. Each holds one sample's term between strobes, so the loop closes in one cycle per register
+whatever the spacing of the strobes. The swap clears the loop and the history (see Packets and swaps), which keeps the
+look-ahead form exact, because q is then constant over every pair of samples that it joins.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+The NCO keeps a 24-bit phase per chain. At the first sample of a packet or stream the phase is the chain's offset
+word, and each later valid sample adds the frequency word, modulo 2^24. The phase is rounded half up to 10 bits,
+``a = ((phase + 2^13) >> 14) mod 1024``, and the table gives
+
+.. code-block:: text
+
+   cos = floor( 2047 cos(2 pi a / 1024) + 1/2 )
+   sin = floor( 2047 sin(2 pi a / 1024) + 1/2 )
+   m   = sat16( round( y * (cos + j sin), 11 ) )                       Q2.14
+
+The table is stored as one quarter wave of 257 entries, and the other quadrants follow by symmetry. This is exact for
+the formula above, because 2047 sin never lies exactly halfway between two integers except at zero. The NCO runs beside
+the notch sections, so its two pipeline stages add no latency.
+
+Interpolator
+~~~~~~~~~~~~
+
+The 30 taps h[0] to h[29] are symmetric (h[k] = h[29 - k]), so there are 15 distinct values. Input sample i gives the
+five output samples 5i to 5i + 4:
+
+.. code-block:: text
+
+   o[5i + p] = sat14( round( sum over m = 0..5 of h[p + 5m] * x[i - m], 13 ) )     p = 0..4
+
+with x[i - m] = 0 before the stream's first sample. This is the full convolution of the zero-stuffed input with h, rounded
+to Q1.13. The filter is built in transposed form. Each valid input is multiplied by the 15 distinct taps once, and the
+products update the 25 partial sums of each component, so every strobe yields all five phases. The partial sums keep
+full precision and are only rounded at the output.
+
+The taps are fitted to the IEEE Std 802.11be-2024 320 MHz transmit spectral mask (EHT PHY, transmit spectral mask) by the
+project's generator, which also checks the mask margin of the quantized set. Filter figures are in the section
+Interpolator fit.
+
+Stream control and rate converter
+---------------------------------
+
+The modem sends each chain's samples with a strobe in three of every five cycles, in any of the ten patterns of three
+strobes in five cycles, repeated. A stream starts with the first accepted strobe after reset or idle. Three cycles
+without a strobe end it, since a legal stream never has more than two.
+
+The tile detects idle at its input. The last strobe of a stream is known three cycles after it arrives, while the sample
+is still inside the notch sections, so the tile marks that sample as last before it reaches the interpolator. After the
+last sample, the interpolator takes five zero inputs on the next five cycles. These push out the filter tail, which
+ends with output sample 5N + 24 for a stream of N samples. The zeros never pass the notch or the mixer.
+
+The rate converter holds 30 samples. Each interpolator output writes 5 of them and each cycle reads 3. Reading starts a
+fixed time after the stream's first write, not after reset, so every stream has the same alignment whatever its start.
+Output sample k of a stream whose first strobe was at the modem port in cycle F appears at the DAC port in cycle
+
+.. code-block:: text
+
+   F + L0 + floor(k / 3),   in slot k mod 3 of the lane,   L0 = 12 + 4 NOTCH_SECTIONS
+
+for k = 0 to 5N + 24. The last cycle of a stream is padded with zeros when 5N + 25 is not a multiple of three, and the
+lane is zero whenever no stream is being read out. For a legal stream the buffer never holds more than 28 samples and
+never runs empty.
+
+The next stream's first strobe must come at least 16 cycles after the last strobe of the previous one (the stream gap).
+This lets the flush and the drain of the old stream finish before the new one is written, with one cycle to spare.
+Strobes that arrive after idle is declared but within the stream gap are ignored and raise ``stream_error``. So does a
+buffer overflow (a write that finds no free slot) or underflow (a read of a slot not yet written before the stream's last
+sample). After a stream error the chain's DAC samples are not specified until that stream ends; the next stream after
+the gap is correct again.
+
+Packets and swaps
+-----------------
+
+``mdm_pkt_start`` and ``mdm_punct_idx`` lead a packet's first strobe by the packet lead of 16 cycles. In the cycle after
+a packet start the loader reads the selected set from its radio's SRAM, derives q = p^2 for each section, sends the set
+to the shadow registers of the radio's eight tiles in two beats per section, and issues the swap so that it reaches every
+tile exactly when the strobe of port cycle P + 16 does, P being the port cycle of the packet start. A tile applies a
+swap to the first strobe it accepts at or after that point. At that sample:
+
+* the notch set (z, p, q) of every section changes to the shadow set,
+* the NCO frequency and offset change to the shadow words if the swap carries them (see NCO words),
+* every notch section discards its history and loop state, and the NCO phase restarts at the offset.
+
+Each of these happens in a stage when the packet's first sample reaches that stage. Samples of the previous packet
+that are still in the pipeline finish with the previous set and the previous state. The first sample of every stream
+starts from rest in the same way, with the coefficients in effect.
+
+Load timing and the packet lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles after port cycle P
+   * - modem register
+     - 1
+   * - SRAM address and read (one word a cycle, section order)
+     - 2 to 4
+   * - q derivation and beat formation
+     - 5
+   * - beats, two per section
+     - 6 to 9
+   * - broadcast pipeline to the eight tiles
+     - 2 stages
+   * - tile shadow registers
+     - 1
+   * - swap at the tile input
+     - 18 (the first strobe's tile input cycle)
+
+The load needs 13 cycles with two sections, and the swap itself travels with the first strobe's timing. We fix the lead
+at 16 cycles, which leaves three cycles of margin. A packet start that comes less than 16 cycles after the previous
+accepted one on the same radio is ignored and sets that radio's ``start_overrun`` status bit. The running load finishes
+unchanged.
+
+Latency
+-------
+
+The latency of a strobe is counted from the cycle in which the strobe is at the modem port to the cycle in which the DAC
+port carries the first output sample that it affects (sample 5i for input i, since h[0] is not zero).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - top modem register, tile input register
+     - 2
+   * - notch, per section
+     - 4
+   * - mixer
+     - 2
+   * - interpolator
+     - 3
+   * - rate converter
+     - 1 to 4, by strobe phase (3 for a stream's first strobe)
+   * - tile output register, top DAC register
+     - 2
+   * - total, one section
+     - 14 to 17
+   * - total, two sections
+     - 18 to 21
+
+The converter's read schedule is fixed by the stream's first strobe, so a later strobe's delay in the converter
+depends on where it falls in the pattern. It is 4 cycles for the third strobe of each period of pattern 11100, whose
+samples arrive ahead of the cycles that read them, and 1 cycle for the second strobe of pattern 10011. The other
+patterns lie between. The figure is the same on every chain for the same strobe timing, since every path is a fixed
+pipeline. The specification's limit of 24 cycles is met with either section count.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - source
+   * - ``clk``
+     - 937.5 ps
+     - 5 ns
+     - DAC interface divider, pin at the centre of the south edge
+   * - ``pclk``
+     - 4 ns
+     - 5 ns
+     - APB, asynchronous to ``clk``
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV on cells and nets. In ``shift`` the case
+analysis holds ``scan_en`` and ``scan_mode`` at 1, in ``func`` at 0.
+
+ASAP7 scan flops have no asynchronous reset, so every flop is reset synchronously or, where the data path flushes
+itself, not at all. Each reset pin passes a two-flop ``txdfe_sync`` before use. In test mode (``scan_mode`` at 1) the
+synchronizers are bypassed, so the resets can be controlled from the pins.
+
+``rst_n`` resets the ``clk`` domain. It reaches the tiles through one distribution register at the top and the tile's
+own reset register. The first strobe and packet start that the block accepts after ``rst_n`` rises are those in port
+cycle t_r + 3, where t_r is the first cycle in which ``rst_n`` is high. The DAC lanes are zero from the fifth cycle after
+``rst_n`` falls until a new stream is read out.
+
+``presetn`` resets the ``pclk`` domain. Both ends of every crossing are held in reset while either domain is in reset,
+because each side takes the other's reset through its own synchronizer. Requests in flight are dropped, and held data is
+never reset. The APB side learns that the ``clk`` domain is in reset from the ``rst_n`` pin through a ``pclk``
+synchronizer, so it answers with an error even when ``clk`` is stopped.
+
+A reset must be long enough for both synchronizers to see it, or one end of a crossing is reset without the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least low time
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 3 ``pclk`` periods (12 ns), with ``clk`` running
+   * - ``presetn``
+     - 3 ``pclk`` cycles and 16 ``clk`` cycles, with both clocks running
+
+A shorter ``rst_n`` can fall between two ``pclk`` edges (four ``clk`` cycles last 3.75 ns), and the APB side would then
+keep a request toggle that the ``clk`` side has cleared. The bench drives each reset at its least low time at several
+phases of the other clock, with both toggle values.
+
+Floorplan
+---------
+
+A tile holds about 4,000 to 4,500 flops. The interpolator's 50 partial sums alone are about 1,500 bits. As ``SDFHx1``
+these take about 1,500 um2, and with the rest of the logic a tile needs about 3,800 um2. At the starting utilization of
+58% that is a square of about 82 um. The first synthesis fixes the figure (see Sizing).
+
+The top places the tiles in two rows of eight, all in R0. Column c holds chain 2c in the north row and chain 2c + 1 in
+the south row, so a column's modem pins lie above it and its DAC lanes below it. Radio 0 takes columns 0 to 3 and radio 1
+columns 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - north strip
+     - full width x 8
+     - modem port registers
+   * - tile rows
+     - 2 x tile side
+     - 16 tiles, vertical channels 10 um, middle channel 12 um
+   * - south strip
+     - full width x 10
+     - DAC port registers
+   * - west end
+     - 40 x full height
+     - APB slave, NCO registers, SRAM 0 (mirrored so that its pins face east), loader 0
+   * - east end
+     - 30 x full height
+     - SRAM 1 (pins face west), loader 1
+
+With 82 um tiles this gives about 796 x 194 um, close to 4:1. Each SRAM sits flush with the core edge, because short
+rows beside a macro get no taps. The tile's pins follow the data flow: samples on the north edge, the DAC lane on the
+south edge, the clock at the middle of the west edge, configuration, reset and status on the west edge and scan on the
+east edge, all on M4 and M5. The tile routes on M1 to M5. The top routes to M7. A north tile's lane crosses the south
+tile on M7 to the DAC strip, and a south tile's samples cross the north tile on M7, with M6 left for the horizontal buses
+in the channels. M8 and M9 carry only power.
+
+Clock tree
+----------
+
+The specification allows 590 ps from the ``clk`` pin to any flop, with 100 ps of skew over both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - ``clk`` pin to each tile's clock pin (top tree)
+     - 330 ps, 20 ps skew between tiles
+   * - tile clock pin to its flops, through clock gates
+     - 230 ps, 40 ps skew
+   * - ``clk`` pin to the port register strips, loaders and SRAMs
+     - the tile flops' mean within 30 ps
+   * - margin
+     - 30 ps
+
+The top tree is a hand-placed trunk from the south-centre pin up the channel between columns 3 and 4 to the middle
+channel, then an H-tree along the middle channel with a tap in each vertical channel at the mid-height of both rows.
+The tile clock pins are on the west edges, so the trunk jogs to the leaves' centre before the first split. The trunk uses
+wide M6 and M7 wires. SRAM clock pins hang on the register tree, not on a separate macro tree. The modem's and the DAC
+interface's trees are built to the same insertion delay as ours, so port budgets count from the mean clock arrival at the
+port registers.
+
+Power
+-----
+
+The tile's grid runs M1 and M2 rails with M4 and M5 straps, and its M5 straps are its power pins. The top adds M6 and M7
+straps in the channels and over the tiles, and an M8 and M9 mesh fed at bump points. The specification's 3% of static
+drop is shared out as 1.0% in the tile and 2.0% in the top. Each SRAM counts 5 mW, and each tile counts the power of its
+own run on the sustained workload.
+
+Test
+----
+
+Every flop is scanned. Synthesis maps flops to ``DFFHQN`` cells, which an odb script swaps for ``SDFH`` cells after
+floorplan, because ``scan_replace`` fails on ASAP7. Chains are stitched by location after global placement. A tile has
+two chains on its own scan ports. The top has 18 chains: chain t (0 to 15) passes the top's own ``clk`` flops near tile
+t and then tile t's two chains, chain 16 holds the rest of the top's ``clk`` flops and chain 17 the ``pclk`` flops.
+Chains never mix ``clk`` and ``pclk``, and none ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
+their test enable.
+
+Vt mix and leakage
+------------------
+
+At each level SLVT is at most 28% of cells and RVT at least 30%. Synthesis uses LVT, RVT and SLVT, with SLVT kept to
+the paths that need it. After timing closes, a recovery step swaps cells with slack to RVT on the closed database, with
+no new violation at either corner, and records each level's Vt mix and TT leakage before and after.
+
+Sizing
+------
+
+``NOTCH_SECTIONS`` is set in ``txdfe_pkg`` and never overridden at instantiation. We synthesize the tile with one and
+with two sections and keep the value nearer 28,000 cells per tile.
+
+Verification
+------------
+
+The Python reference model follows this plan bit for bit. The self-checking testbench drives all 16 chains and checks
+every DAC sample of every chain. Its sustained workload prints ``FIGURE chain_output_msps`` (the lowest checked output
+rate of any chain), ``FIGURE latency_cycles`` (the longest strobe-to-DAC latency seen) and
+``FIGURE latency_spread_cycles`` (the largest difference between chains for the same strobe timing).
