@@ -196,7 +196,9 @@ Tile ports
      - east
      - scan chains
 
-Every tile input is registered on entry and every output comes from a flop. The configuration bus of a radio is shared
+Every tile input is registered on entry and every output comes from a flop. A strobe at ``sample_in`` in cycle t is
+accepted only if ``rst_n`` was high at the tile port in cycle t - 1. ``stream_error`` pulses a few cycles after the event
+that causes it; only the sticky ``STATUS`` bit at the top is specified to the cycle of its APB read. The configuration bus of a radio is shared
 by its eight tiles and reaches all of them in the same cycle.
 
 .. list-table::
@@ -268,7 +270,7 @@ zero, ends with ``apb_pslverr``, writes nothing, and reads zero.
    * - 0x1000 + 8w
      - ``SRAM0[w].LO``
      - RW
-     - ``clk``
+     - ``pclk`` write, ``clk`` read
      - bits [31:0] of word w (0 to 255) of radio 0's SRAM
    * - 0x1004 + 8w
      - ``SRAM0[w].HI``
@@ -278,7 +280,7 @@ zero, ends with ``apb_pslverr``, writes nothing, and reads zero.
    * - 0x2000 + 8w
      - ``SRAM1[w].LO``
      - RW
-     - ``clk``
+     - ``pclk`` write, ``clk`` read
      - as ``SRAM0``, radio 1
    * - 0x2004 + 8w
      - ``SRAM1[w].HI``
@@ -286,7 +288,8 @@ zero, ends with ``apb_pslverr``, writes nothing, and reads zero.
      - ``clk``
      - as ``SRAM0``, radio 1
 
-Unused register bits read zero and ignore writes. ``presetn`` clears the ``pclk`` registers; ``rst_n`` clears the
+Unused register bits read zero and ignore writes. Writes to ``CONFIG`` and ``STATUS`` are ignored and end without an
+error. ``presetn`` clears the ``pclk`` registers; ``rst_n`` clears the
 status bits and the tiles' notch and NCO registers, so a tile out of reset runs with z = p = 0, frequency 0 and offset 0.
 The SRAMs are never reset, and software writes every set that a packet start can select before it uses them.
 
@@ -311,8 +314,8 @@ Word 2i + s of a radio's SRAM holds the notch set of section s for puncture inde
    * - [63:36]
      - stored and read back, not used
 
-A write to ``LO`` is held in a ``pclk`` register and ends at once. A write to ``HI`` writes the whole word, ``HI`` with the
-held ``LO``, so software writes ``LO`` first. A read of either half reads the whole word from the SRAM and returns that
+A write to ``LO`` of either SRAM is held in one ``pclk`` register, shared by both SRAMs and every word, and ends at
+once. A write to ``HI`` writes the whole addressed word, ``HI`` with the held ``LO``, so software writes ``LO`` first. A read of either half reads the whole word from the SRAM and returns that
 half.
 
 Transfers

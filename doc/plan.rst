@@ -153,6 +153,62 @@ The taps are fitted to the IEEE Std 802.11be-2024 320 MHz transmit spectral mask
 project's generator, which also checks the mask margin of the quantized set. Filter figures are in the section
 Interpolator fit.
 
+Interpolator fit
+~~~~~~~~~~~~~~~~
+
+The taps are fitted to the transmit spectral mask of a 320 MHz PPDU in IEEE Std 802.11be-2024, clause 36 (EHT PHY
+specification), subclause "Transmit spectral mask": 0 dBr to 159.5 MHz from the centre, -20 dBr at 160.5 MHz, -28 dBr at
+320 MHz and -40 dBr at 480 MHz and beyond, linear in dB between. ``model/fit_interp.py`` fits, quantizes and checks the
+set and writes ``rtl/txdfe_interp_pkg.sv``. It needs only NumPy.
+
+We fit a weighted minimax response by iteratively reweighted least squares, with the passband from 0 to 160 MHz at
+weight 1 and the stopband from 480 to 1600 MHz at weight 2. The sum of each polyphase branch is held at exactly one,
+which also puts a zero of the response at every multiple of 640 MHz. The set is then rounded to Q2.12 with every branch
+kept at 4096 and improved by a search over pairs of taps of one branch, moved in opposite directions, while the weighted
+error falls. The search gains 0.7 dB of stopband over plain rounding.
+
+The check treats the 640 MSps input as if it lay exactly on the mask, so the images of the occupied band at 640k
++- 160 MHz are at 0 dBr and the images of the modem's own out-of-band emission are at up to -20 dBr. Every output
+component above 320 MHz is such an image, and its level, the filter's gain plus the input level at its alias, is held
+against the mask at the output frequency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit in the check
+   * - passband ripple, 0 to 160 MHz
+     - 0.042 dB peak to peak
+     - 0.1 dB
+   * - stopband, 480 to 1600 MHz
+     - -57.8 dBr at most
+     -
+   * - margin to the mask, images of the occupied band
+     - 17.8 dB
+     -
+   * - margin to the mask, all images
+     - 6.7 dB at 337 MHz
+     - 3 dB
+   * - gain of each polyphase branch
+     - exactly 1 (sum 4096)
+     - exactly 1
+   * - largest sum of absolute taps in one branch
+     - 1.51 (branch 2)
+     -
+
+The smallest margin lies in the transition band, where the image of the modem's emission at -303 MHz meets the mask
+at 337 MHz. The sum of absolute taps exceeds one in every branch, so a full-scale mixer output can saturate the DAC
+samples. The committed taps, TAP[0] to TAP[14] with h[j] = h[29 - j], are:
+
+.. code-block:: text
+
+   29 71 101 103 24 -137 -356 -522 -516 -202 456 1406 2469 3388 3926
+
+``python3 model/fit_interp.py --check rtl/txdfe_interp_pkg.sv`` checks the committed set and exits non-zero on any
+fault. ``tests/cases/interp_taps_bad.txt`` holds the same set with two taps of branch 0 exchanged, which keeps the branch
+gains but lifts the image at 480 MHz to 9.7 dB above the mask, so the check must fail on it.
+
 Stream control and rate converter
 ---------------------------------
 
@@ -179,7 +235,8 @@ never runs empty.
 
 The next stream's first strobe must come at least 16 cycles after the last strobe of the previous one (the stream gap).
 This lets the flush and the drain of the old stream finish before the new one is written, with one cycle to spare.
-Strobes that arrive after idle is declared but within the stream gap are ignored and raise ``stream_error``. So does a
+The gap counts from the last accepted strobe, and ignored strobes do not restart it. Strobes that arrive after idle is
+declared but within the stream gap are ignored and raise ``stream_error``. So does a
 buffer overflow (a write that finds no free slot) or underflow (a read of a slot not yet written before the stream's last
 sample). After a stream error the chain's DAC samples are not specified until that stream ends; the next stream after
 the gap is correct again.

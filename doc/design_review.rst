@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the specification and
+the plan. Each finding below was shown with a concrete failing case, and the plan was then fixed. Findings R13 to R16
+come from a second reading of the fixed plan. The last column names the testbench run or flow run that covers each
+finding; bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Stages that load on the strobe cost a strobe interval each, so two notch sections take 26 to 28 cycles against
+       the limit of 24, and a packet's last samples stay in the pipeline when the strobes stop.
+     - serious
+     - Every pipeline register advances every cycle with a valid bit; only state loads on the valid.
+     - ``patterns`` (all ten strobe patterns, latency of each), ``workload`` (latency figures)
+   * - R2
+     - With the packet start registered beside the first sample, the new set is active three to seven cycles after the
+       first sample has passed the first notch, and a swap on live signal breaks the look-ahead identity.
+     - serious
+     - The packet start leads the first strobe by 16 cycles, derived from the load time, and the swap lands on that
+       strobe in every tile of the radio.
+     - ``packets`` (both radios switching index, checked from the first sample, a start inside the lead)
+   * - R3
+     - NCO words written one APB transfer at a time reach the tiles over about 150 cycles, so a packet can start with
+       half the chains retuned.
+     - serious
+     - Words are staged on ``pclk`` and moved as one set per radio by ``NCO_APPLY``; the next swap takes the whole set.
+     - ``retune``
+   * - R4
+     - Resetting one end of a toggle handshake alone makes the other end see a false request, writing zero or
+       repeating the last write.
+     - serious
+     - Both ends are held in reset while either domain is, through synchronized copies of the other reset.
+     - ``resets`` (each reset alone after odd and even transfer counts, first access after each reset)
+   * - R5
+     - A rate converter aligned to reset gives a latency that depends on when the stream starts, and a stream with
+       four strobes in five cycles has no stated outcome.
+     - serious
+     - The converter starts a fixed time after the stream's first strobe, flushes and re-arms after idle, and sets a
+       sticky error on overflow or underflow.
+     - ``streams`` (staggered starts, idle gap, broken stream)
+   * - R6
+     - Port budgets measured from the ``clk`` pin fail by the whole insertion delay once the tree is built.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival``).
+     - sign-off timing of the top after the clock tree, both corners
+   * - R7
+     - The kit's SRAM model ORs each write into the old word and gives X while ``ce_in`` is low.
+     - minor
+     - The project's own model with a plain write, and a wrapper that holds read data.
+     - ``sram`` (write and read-back of both SRAMs, collision with the loader)
+   * - R8
+     - ``rst_n`` cannot take effect with ``clk`` stopped, since the synchronizer is made of synchronous flops.
+     - minor
+     - The least low time of ``rst_n`` is given with ``clk`` running, and the APB side sees the reset from the pin.
+     - ``resets``
+   * - R9
+     - The notch loop has about 725 ps per stage at SS after the flop, uncertainty and OCV, not 800 ps, and a mux
+       enable would cost another 55 ps.
+     - minor
+     - Both loop stages are sized to 725 ps and enabled by a clock gate.
+     - placed timing of the tile at SS
+   * - R10
+     - The clock budget split did not add up: the top needs about 300 ps across 475 um, and the leaves' centre lies
+       about 38 um west of the trunk.
+     - minor
+     - 330 ps in the top and 230 ps in the tile, with the trunk jogging to the leaves' centre.
+     - the project's insertion-delay and skew script over both levels
+   * - R11
+     - The tile was undersized for its 4,000 to 4,500 scan flops.
+     - minor
+     - Plan on an 82 um tile until the first synthesis fixes it.
+     - cell count and area of the first synthesis
+   * - R12
+     - z, p and a full-precision p^2 take 68 bits per section, more than one 64-bit beat.
+     - minor
+     - Two beats per section, counted in the load time and the packet lead.
+     - ``packets``
+   * - R13
+     - The top's IR analysis loads the shared M6 to M9 mesh with the top's own cells and 10 mW of SRAM, while the 16
+       tiles, most of the cells, draw nothing, so both levels can pass while the real drop is many times larger.
+     - serious
+     - Each tile instance counts with the power of its own sign-off run on the sustained workload in the top's IR
+       analysis, and a tile without a power figure fails the run.
+     - sign-off IR analysis of the top
+   * - R14
+     - With strobe pattern 10011, idle is known only after three empty cycles, by which time the rate converter has
+       run empty, so the output has a hole of at least five samples before the filter tail and the error bit is set on a
+       legal stream.
+     - serious
+     - The last sample is marked at the tile input while it is still in the notch sections, and the interpolator takes
+       the five flush zeros on the next five cycles. A stream gap of 16 cycles lets the old stream drain first.
+     - ``streams`` (pattern 10011, length not a multiple of three)
+   * - R15
+     - A swap that clears every section in one cycle lets old samples still in the notch pipeline enter the cleared
+       loop with the new coefficients, so the new packet does not start from rest.
+     - serious
+     - The first sample carries a marker, and each stage changes its coefficients and discards its history and feedback
+       when the marker reaches it.
+     - ``packets`` (strobes continuous across the packet boundary)
+   * - R16
+     - A ``rst_n`` pulse of four ``clk`` cycles (3.75 ns) can fall between two ``pclk`` edges, so only the ``clk`` end
+       of a crossing is reset, and a write is lost or repeated.
+     - serious
+     - The least low time of each reset is given in both clocks (``rst_n`` at least 16 ``clk`` cycles and 12 ns).
+     - ``resets`` (least low time at several phases, both toggle values)
