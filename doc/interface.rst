@@ -217,9 +217,12 @@ by its eight tiles and reaches all of them in the same cycle.
      - frequency [23:0], offset [47:24]
      - the tile whose ``chain_index`` is k, NCO shadow
 
-Bits not listed are zero. Beats for a section that the build does not have are ignored. A swap sets a pending flag in
-the tile, and the first strobe that the tile accepts while the flag is set becomes the first sample of a packet (see the
-plan, Packets and swaps). A second swap before that strobe leaves one swap pending, with the shadow set as it is then.
+Bits not listed are zero, and bits 63 to 48 are never read. Beats for a section that the build does not have are
+ignored. A swap sets a pending flag in the tile, and the first strobe that the tile accepts while the flag is set becomes
+the first sample of a packet (see the plan, Packets and swaps). It takes the shadow registers as they stand after every
+beat that reached the tile's ports before the strobe's cycle. A second swap before that strobe leaves one swap pending,
+with the shadow set as it is then, and the NCO words are taken if either swap carried ``cfg_swap_nco``. Swaps that a tile
+applies must be at least 4 ``NOTCH_SECTIONS`` cycles apart, which the packet lead of 16 cycles ensures.
 
 APB register map
 ----------------
@@ -386,7 +389,8 @@ Requests that meet
    * - NCO words and loader beats for the same radio in one cycle
      - the loader's beat goes first; the NCO word follows in the next free cycle
    * - strobes closer than three-in-five, or a missing strobe inside a stream
-     - ``stream_error``; the chain's samples are not specified until the stream ends
+     - ``stream_error`` by the cadence rules of the plan (Stream control and rate converter); the chain's samples are
+       not specified until the stream ends
    * - a stream that goes idle
      - the filter tail is flushed and read out, then the lane is zero
    * - a strobe less than 16 cycles after the previous stream's last strobe

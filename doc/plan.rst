@@ -235,11 +235,22 @@ never runs empty.
 
 The next stream's first strobe must come at least 16 cycles after the last strobe of the previous one (the stream gap).
 This lets the flush and the drain of the old stream finish before the new one is written, with one cycle to spare.
-The gap counts from the last accepted strobe, and ignored strobes do not restart it. Strobes that arrive after idle is
-declared but within the stream gap are ignored and raise ``stream_error``. So does a
-buffer overflow (a write that finds no free slot) or underflow (a read of a slot not yet written before the stream's last
-sample). After a stream error the chain's DAC samples are not specified until that stream ends; the next stream after
-the gap is correct again.
+The gap counts from the last accepted strobe, and ignored strobes do not restart it.
+
+The tile checks the cadence of every stream at its input, because the buffer's slack would absorb a single extra or
+missing strobe and shift the rest of the stream without an overflow. With F the tile input cycle of the stream's first
+strobe, each of these raises ``stream_error``:
+
+* a fourth strobe in cycles F to F + 4,
+* from cycle F + 5 on, a strobe in cycle t when cycle t - 5 had none,
+* from cycle F + 5 on, no strobe in cycle t when cycle t - 5 had one, if a strobe follows in cycle t + 1 or t + 2 (a
+  missing strobe inside the stream; with no strobe in t to t + 2 the stream has simply ended),
+* a strobe after idle is declared but within the stream gap, which is also ignored,
+* a buffer overflow (a write that finds no free slot) or underflow (a read of a slot not yet written before the
+  stream's last sample).
+
+A stream error does not end the stream. Its samples are still written and read as they come, but the chain's DAC samples
+are not specified from the error until that stream ends, and the next stream after the gap is correct again.
 
 Packets and swaps
 -----------------
