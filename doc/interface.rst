@@ -197,9 +197,11 @@ Tile ports
      - scan chains
 
 Every tile input is registered on entry and every output comes from a flop. A strobe at ``sample_in`` in cycle t is
-accepted only if ``rst_n`` was high at the tile port in cycle t - 1. ``stream_error`` pulses a few cycles after the event
-that causes it; only the sticky ``STATUS`` bit at the top is specified to the cycle of its APB read. The configuration bus of a radio is shared
-by its eight tiles and reaches all of them in the same cycle.
+accepted only if ``rst_n`` was high at the tile port in cycle t - 1. ``stream_error`` pulses in cycle t + 2 for an
+ignored or extra strobe at ``sample_in`` in cycle t, in cycle t + 4 for a missing strobe due in cycle t, and in the cycle
+after a buffer overflow or underflow. Causes in one cycle give one pulse. A single extra or missing strobe gives two
+pulses, because the cadence rule then also sees the strobe five cycles later as missing or extra. The configuration bus
+of a radio is shared by its eight tiles and reaches all of them in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +326,10 @@ half.
 Transfers
 ~~~~~~~~~
 
-Registers in the ``pclk`` domain answer without wait states. An access to a ``clk`` register crosses to the ``clk`` domain
-through one request and acknowledge handshake and holds ``apb_pready`` low until the answer returns, which takes about
-four ``pclk`` cycles plus the wait for the SRAM. ``NCO_APPLY`` ends when all the radio's words have been sent to its tiles.
+Registers in the ``pclk`` domain answer with one wait state, because every APB input and output is registered at the
+port: ``apb_pready`` is low in the first cycle of the access phase and high in the second. An access to a ``clk``
+register crosses to the ``clk`` domain through one request and acknowledge handshake and holds ``apb_pready`` low until
+the answer returns, which takes about four ``pclk`` cycles plus the wait for the SRAM. ``NCO_APPLY`` ends when all the radio's words have been sent to its tiles.
 
 Resets and the first cycle after them
 -------------------------------------

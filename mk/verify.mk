@@ -4,7 +4,7 @@
 
 PYTHON ?= python3
 VERIFY := $(CURDIR)/build/verify
-TILE_CASES := patterns swap flush fullscale gap_error
+TILE_CASES := patterns swap flush fullscale gap_error cadence
 ASAP7_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TILE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/txdfe_tile.json'))['files']))")
 

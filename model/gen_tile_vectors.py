@@ -150,12 +150,41 @@ def case_gap_error():
     return case, restart[-1] + 60
 
 
+def case_cadence():
+    case = Case(chain_index=6, seed=16)
+
+    # The ports of the first cycle with rst_n high are ignored, so the stream starts a
+    # cycle later and its swap keeps the NCO words of reset.
+    case.at(RESET_CYCLES)["sample_in"] = model.pack_sample(1, 2047, -2048)
+    case.beats(RESET_CYCLES, [model.nco_beat(6, 0x0C0000, 0x400000)])
+    plain = case.stream(RESET_CYCLES + 1, 25, PATTERN_B)
+    case.swap(plain[0], nco=True)
+
+    # Extra strobe in a hole
+    extra = case.stream(plain[-1] + model.STREAM_GAP, 30, PATTERN_A)
+    hole = next(cycle for cycle in range(extra[12], extra[-1]) if cycle not in extra)
+    case.at(hole)["sample_in"] = model.pack_sample(1, 700, -700)
+
+    # Missing strobe, followed two cycles later
+    missing = case.stream(extra[-1] + 20, 30, PATTERN_A)
+    gone = next(cycle for cycle in missing[12:] if (cycle - missing[0]) % 5 == 3)
+    del case.ports[gone]["sample_in"]
+
+    # Fourth strobe in the first five cycles
+    crowded = case.stream(missing[-1] + 20, 4, (1, 1, 1, 1, 0))
+
+    # Clean stream after the broken ones
+    last = case.stream(crowded[-1] + 20, 15, PATTERN_B)
+    return case, last[-1] + 60
+
+
 CASES = {
     "patterns": case_patterns,
     "swap": case_swap,
     "flush": case_flush,
     "fullscale": case_fullscale,
     "gap_error": case_gap_error,
+    "cadence": case_cadence,
 }
 
 

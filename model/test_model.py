@@ -291,6 +291,92 @@ def test_broken_streams_raise_error():
         assert results[errors[0] + 1][0] is None
 
 
+def stream_error_cycles(events, cycles=200):
+    results, _ = run_tile(events, cycles)
+    return [cycle for cycle, (_, error) in enumerate(results) if error]
+
+
+def test_cadence_extra_and_missing_strobes():
+    rng = random.Random(10)
+    pattern_b = (1, 1, 0, 1, 0)
+
+    # An extra strobe in hole h also makes h + 5 a missing strobe.
+    events, strobes = stream_events(10, 30, pattern_b, rng)
+    hole = strobes[10] + 1
+    assert hole not in events
+    events[hole] = {"sample_in": model.pack_sample(1, 5, 5)}
+    assert stream_error_cycles(events) == [hole + 2, hole + 9]
+
+    # A missing strobe is reported in t + 4 whether the next one comes in t + 1 or t + 2,
+    # and the strobe five cycles later is then extra.
+    for pattern, position in ((pattern_b, 0), ((1, 0, 1, 1, 0), 3)):
+        events, strobes = stream_events(10, 30, pattern, rng)
+        missing = next(cycle for cycle in strobes[9:] if (cycle - 10) % 5 == position)
+        del events[missing]
+        assert stream_error_cycles(events) == [missing + 4, missing + 7], pattern
+
+    # A missing strobe and an extra one two cycles later give one pulse.
+    events, strobes = stream_events(10, 30, (1, 1, 0, 0, 1), rng)
+    missing = next(cycle for cycle in strobes[9:] if (cycle - 10) % 5 == 1)
+    del events[missing]
+    events[missing + 2] = {"sample_in": model.pack_sample(1, 5, 5)}
+    errors = stream_error_cycles(events)
+    assert errors[0] == missing + 4 and missing + 3 not in errors and missing + 5 not in errors, errors
+
+
+def test_cadence_first_five_cycles():
+    rng = random.Random(11)
+    for opening, expected in (((1, 1, 1, 1), [3]), ((1, 1, 1, 0, 1), [4]), ((1, 1, 0, 1, 1), [4]), ((1, 1, 1), [])):
+        events, _ = stream_events(10, sum(opening), opening + (0,) * (5 - len(opening)), rng)
+        assert stream_error_cycles(events) == [10 + offset + 2 for offset in expected], opening
+
+    # Five in a row also overflow the buffer later on.
+    events, _ = stream_events(10, 5, (1,) * 5, rng)
+    assert stream_error_cycles(events)[:2] == [15, 16]
+
+
+def test_cadence_ignores_stream_end_and_gap_strobes():
+    rng = random.Random(12)
+    for pattern in PATTERNS:
+        for count in (4, 5, 6, 7, 8):
+            events, strobes = stream_events(10, count, pattern, rng)
+            assert stream_error_cycles(events) == [], (pattern, count)
+            # A strobe after the end is ignored and is not a missing strobe's follower.
+            intruder = strobes[-1] + model.IDLE_CYCLES + 1
+            events[intruder] = {"sample_in": model.pack_sample(1, 5, 5)}
+            assert stream_error_cycles(events) == [intruder + 2], (pattern, count)
+
+
+def test_ports_taken_after_a_cycle_of_reset_release():
+    # rst_n is high from cycle 10, so the ports of cycle 10 are ignored and those of cycle 11 taken.
+    release = 10
+    rng = random.Random(13)
+    events, _ = stream_events(release + 4, 12, PATTERNS[5], rng)
+
+    def lanes(extra):
+        merged = {cycle: dict(ports) for cycle, ports in events.items()}
+        for cycle, ports in extra.items():
+            merged.setdefault(cycle, {}).update(ports)
+        results, _ = run_tile(merged, 120, chain_index=4, reset_cycles=release)
+        assert all(error == 0 for _, error in results[2:])
+        return [lane for lane, _ in results]
+
+    plain = lanes({})
+    assert any(plain)
+    beat = dict(zip(("cfg_valid", "cfg_addr", "cfg_data"), (1, *model.nco_beat(4, 0x0C0000, 0x400000))))
+    swap = {"cfg_swap": 1, "cfg_swap_nco": 1}
+    assert lanes({release: beat, release + 1: swap}) == plain
+    assert lanes({release + 1: beat, release: swap}) == plain
+    assert lanes({release + 1: beat, release + 2: swap}) != plain
+
+    # A lone strobe in the release cycle starts no stream, one a cycle later does.
+    for offset, first_lane in ((0, None), (1, release + 1 + model.tile_latency(1))):
+        lone = {release + offset: {"sample_in": model.pack_sample(1, 2047, 2047)}}
+        results, _ = run_tile(lone, 80, reset_cycles=release)
+        assert all(error == 0 for _, error in results[2:])
+        assert next((cycle for cycle, (lane, _) in enumerate(results) if lane), None) == first_lane
+
+
 # SWAP
 def test_swap_lands_on_accepted_strobe():
     zero, pole = subchannel_notch(30)

@@ -208,6 +208,7 @@ class Stream:
         self.write_totals = []     # samples written by the end of each
         self.written = 0
         self.broken = False
+        self.strobes = set()       # accepted strobe cycles
 
 
 class Tile:
@@ -228,7 +229,7 @@ class Tile:
         self.min_read_slack = None
         self.unknown_lane = [[0, 2]]
         self.unknown_error = [[0, 2]]
-        self.in_reset = True
+        self.previous_rst_n = None
         self.reset_state()
 
     def reset_state(self):
@@ -340,24 +341,44 @@ class Tile:
             fault |= slack < 0
         return fault
 
+    # CADENCE
+    def check_cadence(self, c):
+        # A strobe extra in cycle t raises stream_error in t + 2, a missing one in t + 4.
+        stream = self.stream
+        if stream is None:
+            return
+        strobes, first = stream.strobes, stream.first
+        broken = False
+        if c in strobes:
+            if c - first < 5:
+                broken = len([t for t in strobes if t < c]) >= 3
+            else:
+                broken = c - 5 not in strobes
+        missing = c - 2
+        if (missing - first >= 5 and missing not in strobes and missing - 5 in strobes
+                and (missing + 1 in strobes or c in strobes)):
+            broken = True
+        if broken:
+            self.errors.add(c + 2)
+            self.mark_unknown(self.unknown_lane, c + 2)
+
     # ONE CYCLE
     def step(self, rst_n=1, sample_in=0, cfg_valid=0, cfg_addr=0, cfg_data=0, cfg_swap=0, cfg_swap_nco=0):
         c = self.cycle
         self.cycle += 1
 
-        if not rst_n:
-            # The reset register and then the output register take a cycle each, so the
-            # lane is zero from the second cycle of reset on.
+        # The tile registers rst_n on entry, so the ports of cycle c are ignored when rst_n was
+        # low in cycle c - 1, and the lane and stream_error are zero from cycle c + 1.
+        previous, self.previous_rst_n = self.previous_rst_n, rst_n
+        if not previous:
+            result = self.output(c)
             self.reset_state()
-            for ranges in (self.unknown_lane, self.unknown_error):
-                for span in ranges:
-                    if span[1] is None or span[1] > c + 2:
-                        span[1] = max(span[0], c + 2)
-                if not self.in_reset:
-                    ranges.append([c + 1, c + 2])
-            self.in_reset = True
-            return self.output(c)
-        self.in_reset = False
+            if previous is not None:
+                for ranges in (self.unknown_lane, self.unknown_error):
+                    for span in ranges:
+                        if span[1] is None or span[1] > c + 1:
+                            span[1] = max(span[0], c + 1)
+            return result
 
         strobe, x = unpack_sample(sample_in)
         stream = self.stream
@@ -379,11 +400,16 @@ class Tile:
                 # first write restarts the converter, so drop whatever is left of it.
                 for cycle in [at for at in self.lanes if at >= c + self.lane_delay]:
                     del self.lanes[cycle]
+                # Its buffer can still fault up to its last flush write, which with two
+                # sections comes after the new stream's first strobe.
+                known_error = c + 2
+                if stream is not None and stream.write_cycles:
+                    known_error = max(known_error, stream.write_cycles[-1] + 2)
                 stream = self.stream = Stream(c)
                 self.draining = [old for old in self.draining if not old.broken] + [stream]
                 self.interpolator.clear()
                 self.close_unknown(self.unknown_lane, c + self.lane_delay)
-                self.close_unknown(self.unknown_error, c + 2)
+                self.close_unknown(self.unknown_error, known_error)
                 accepted, restart = True, True
             else:
                 accepted = False
@@ -393,8 +419,11 @@ class Tile:
                     self.apply_swap()
                     restart = True
                 stream.last = c
+                stream.strobes.add(c)
                 mixed = self.process(x, restart)
                 self.write(stream, c + self.write_delay, self.interpolator.push(mixed))
+
+        self.check_cadence(c)
 
         if cfg_valid:
             self.take_beat(cfg_addr, cfg_data)

@@ -101,12 +101,12 @@ class Top:
                     self.packet_start(radio, (punct_idx >> (7 * radio)) & 0x7F)
 
         # Tile cycle t carries the modem port values of cycle t - 1, and the DAC port shows
-        # the lane of tile cycle t - 1.
+        # the lane of tile cycle t - 1. A tile takes its ports only after a cycle of rst_n high.
         dac = list(self.lane_register)
         for chain, tile in enumerate(self.tiles):
             radio = chain // CHAINS_PER_RADIO
             valid, address, data, swap, swap_nco = self.beats.get((t, radio), (0, 0, 0, 0, 0))
-            lane, error = tile.step(int(self.running(t - 1)), self.sample_register[chain],
+            lane, error = tile.step(int(self.running(t)), self.sample_register[chain],
                                     valid, address, data, swap, swap_nco)
             if error:
                 self.stream_error |= 1 << chain

@@ -23,7 +23,7 @@ module txdfe_stream
 
   output logic flush,            // zero input of the interpolator
   output logic flush_end,        // last zero input of a stream
-  output logic gap_error         // a strobe in the stream gap was ignored
+  output logic error             // a strobe was ignored or broke the cadence
 );
 
   localparam int NOTCH_CYCLES = 4 * NOTCH_SECTIONS;
@@ -103,16 +103,58 @@ module txdfe_stream
     load_nco_q <= take_nco;
   end
 
-  // ERRORS
-  // An ignored strobe is reported a cycle after the entry edge, in step with
-  // the entry registers, and the output register adds one more.
-  logic ignored_q;
+  // CADENCE
+  // history_q[k] holds the accepted strobe of k cycles ago and age_q the
+  // cycles since the stream's first strobe, held at 7. No strobe is accepted
+  // in the stream gap or in reset, so the history before a first strobe is
+  // empty and the first five cycles need only a count.
+  logic [7:1] history_q;
+  logic [2:0] age_q;
+  logic       opening;
+  logic       three_before;
+  logic       extra;
+  logic       missing;
 
   always_ff @(posedge clk) begin
-    ignored_q <= ignored;
+    if (reset) begin
+      history_q <= '0;
+    end else begin
+      history_q <= {history_q[6:1], accept};
+    end
   end
 
-  assign gap_error = ignored_q;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      age_q <= 3'd7;
+    end else if (start) begin
+      age_q <= 3'd1;
+    end else if (age_q != 3'd7) begin
+      age_q <= age_q + 3'd1;
+    end
+  end
+
+  assign opening      = age_q <= 3'd4;
+  assign three_before = (history_q[1] & history_q[2] & history_q[3])
+                      | (history_q[1] & history_q[2] & history_q[4])
+                      | (history_q[1] & history_q[3] & history_q[4])
+                      | (history_q[2] & history_q[3] & history_q[4]);
+
+  // A fourth strobe in the first five cycles, or a later one without a strobe
+  // five cycles before it.
+  assign extra = accept & ~starting & (opening ? three_before : ~history_q[5]);
+
+  // The strobe missing two cycles ago, once the next one has come.
+  assign missing = (accept | history_q[1]) & ~history_q[2] & history_q[7] & (age_q == 3'd7);
+
+  // ERRORS
+  // A strobe ignored or extra in port cycle t pulses stream_error in t + 2, a missing one in t + 4.
+  logic error_q;
+
+  always_ff @(posedge clk) begin
+    error_q <= ignored | extra | missing;
+  end
+
+  assign error = error_q;
 
   // MARKER DELAY TO THE NCO AND THE MIXER
   logic [NOTCH_CYCLES:1] delay_valid_q;

@@ -48,7 +48,7 @@ module txdfe_tile
   logic mix_start;
   logic flush;
   logic flush_end;
-  logic gap_error;
+  logic input_error;
 
   txdfe_stream u_stream (
     .clk       (clk),
@@ -67,7 +67,7 @@ module txdfe_tile
     .mix_start (mix_start),
     .flush     (flush),
     .flush_end (flush_end),
-    .gap_error (gap_error)
+    .error     (input_error)
   );
 
   // COEFFICIENT REGISTERS
@@ -235,7 +235,7 @@ module txdfe_tile
       stream_error <= 1'b0;
     end else begin
       lane_out     <= lane;
-      stream_error <= gap_error | fifo_error;
+      stream_error <= input_error | fifo_error;
     end
   end
 

@@ -47,7 +47,6 @@ module tile_vectors_tb;
   int cycle;
   int mismatches;
   int expected_pulses;
-  int seen_pulses;
   int checked;
   int digits;
   logic [31:0] rst_field;
@@ -89,7 +88,6 @@ module tile_vectors_tb;
     end
     mismatches = 0;
     expected_pulses = 0;
-    seen_pulses = 0;
     checked = 0;
     cycle = 0;
 
@@ -118,12 +116,14 @@ module tile_vectors_tb;
         end
       end
 
-      // stream_error timing is only specified as a count of pulses
+      if (error_text != "x" && (stream_error === 1'b1) != (error_text == "1")) begin
+        mismatches++;
+        if (mismatches <= 10) begin
+          $display("MISMATCH case %s cycle %0d stream_error got %b expected %s", name, cycle, stream_error, error_text);
+        end
+      end
       if (error_text == "1") begin
         expected_pulses++;
-      end
-      if (stream_error === 1'b1) begin
-        seen_pulses++;
       end
 
       @(posedge clk);
@@ -136,14 +136,11 @@ module tile_vectors_tb;
     if (checked == 0) begin
       $fatal(1, "case %s checked nothing", name);
     end
-    if (seen_pulses != expected_pulses) begin
-      $display("MISMATCH case %s stream_error pulses got %0d expected %0d", name, seen_pulses, expected_pulses);
-      mismatches++;
-    end
     if (mismatches != 0) begin
       $fatal(1, "case %s: %0d mismatches over %0d cycles", name, mismatches, cycle);
     end
-    $display("PASS case %s: %0d cycles, %0d hex digits checked", name, cycle, checked);
+    $display("PASS case %s: %0d cycles, %0d hex digits and %0d error pulses checked", name, cycle, checked,
+             expected_pulses);
     $finish;
   end
 
