@@ -3,8 +3,11 @@
   "files": [
     "rtl/txdfe_pkg.sv",
     "rtl/txdfe_interp_pkg.sv",
+    "rtl/txdfe_command_pkg.sv",
     "rtl/txdfe_clock_gate.sv",
-    "rtl/txdfe_sync.sv",
+    "rtl/txdfe_booth_recode.sv",
+    "rtl/txdfe_csa_tree.sv",
+    "rtl/txdfe_product_sum.sv",
     "rtl/txdfe_notch.sv",
     "rtl/txdfe_nco_table.sv",
     "rtl/txdfe_nco.sv",
@@ -14,35 +17,87 @@
     "rtl/txdfe_rate_fifo.sv",
     "rtl/txdfe_tile_config.sv",
     "rtl/txdfe_tile.sv",
-    "rtl/txdfe_cdc_handshake.sv",
-    "rtl/txdfe_apb.sv",
-    "rtl/txdfe_nco_regs.sv",
-    "rtl/txdfe_coef_ram.sv",
-    "rtl/txdfe_coef_loader.sv",
+    "rtl/txdfe_sync.sv",
+    "rtl/txdfe_reset.sv",
     "rtl/txdfe_port_in.sv",
     "rtl/txdfe_port_out.sv",
+    "rtl/txdfe_apb.sv",
+    "rtl/txdfe_nco_regs.sv",
+    "rtl/txdfe_cdc_handshake.sv",
+    "rtl/txdfe_command.sv",
+    "rtl/txdfe_status.sv",
+    "rtl/txdfe_coef_ram.sv",
+    "rtl/txdfe_pole_square.sv",
+    "rtl/txdfe_coef_loader.sv",
+    "rtl/txdfe_cfg_pipe.sv",
     "rtl/txdfe_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "txdfe_tb",
-    "files": ["tb/txdfe_tb.sv"],
+    "files": [
+      "tb/txdfe_tb_pkg.sv",
+      "tb/txdfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=patterns",
+      "+test=packets",
+      "+test=retune",
+      "+test=stream",
+      "+test=apb",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_min",
+      "+test=saturation"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/txdfe_model.py",
-  "macros": ["fakeram_256x64"],
+  "model": "model/txdfe_top_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "txdfe_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/txdfe_top/config.mk", "sdc": ["flow/sdc/txdfe_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/txdfe_top/config.mk",
+    "sdc": [
+      "flow/sdc/txdfe_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

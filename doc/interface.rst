@@ -320,7 +320,7 @@ Word 2i + s of a radio's SRAM holds the notch set of section s for puncture inde
      - stored and read back, not used
 
 A write to ``LO`` of either SRAM is held in one ``pclk`` register, shared by both SRAMs and every word, and ends at
-once. A write to ``HI`` writes the whole addressed word, ``HI`` with the held ``LO``, so software writes ``LO`` first. A read of either half reads the whole word from the SRAM and returns that
+once. The held value is data and is not reset by ``presetn``. A write to ``HI`` writes the whole addressed word, ``HI`` with the held ``LO``, so software writes ``LO`` first. A read of either half reads the whole word from the SRAM and returns that
 half.
 
 Transfers
@@ -350,9 +350,11 @@ Resets and the first cycle after them
      - the access ends with ``apb_pslverr``; the request is dropped, whether or not the ``clk`` side has acted on it
    * - APB access to a ``pclk`` register while ``rst_n`` is low
      - completes normally
-   * - APB access in the first ``pclk`` cycle after ``rst_n`` rises
-     - ends with ``apb_pslverr`` for a ``clk`` register until the APB side's synchronizer sees the release (two or
-       three ``pclk`` cycles), then completes normally
+   * - APB access to a ``clk`` register in the first ``pclk`` cycle after ``rst_n`` rises
+     - either ends with ``apb_pslverr`` and no effect, or completes normally, by the phase of ``pclk`` against the
+       release; the registered request is judged against the ``rst_n`` synchronizer on the APB side, which follows
+       the pin by two or three ``pclk`` edges. From the fourth ``pclk`` cycle after the release every access completes
+       normally
    * - strobe or packet start while ``rst_n`` is low, or before port cycle t_r + 3
      - ignored; t_r is the first cycle with ``rst_n`` high, and the first accepted strobe starts a stream
    * - ``presetn`` alone, in mid-traffic
@@ -399,6 +401,8 @@ Requests that meet
    * - a strobe less than 16 cycles after the previous stream's last strobe
      - ignored, with ``stream_error``, unless it lies inside that stream (a gap of two cycles or less)
    * - a swap that reaches a tile with no strobe at the packet's first cycle
-     - the swap stays pending and applies to the tile's next accepted strobe
+     - the swap stays pending and applies to the tile's next accepted strobe, with the shadow registers as they are
+       then; a later ``NCO_APPLY`` or packet start can change them only if the first strobe is later than the packet
+       lead allows
    * - write to ``STATUS_CLEAR`` in the cycle a sticky bit is set
      - the bit stays set

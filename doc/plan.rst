@@ -276,24 +276,21 @@ Load timing and the packet lead
    :header-rows: 1
 
    * - step
-     - cycles after port cycle P
-   * - modem register
-     - 1
-   * - SRAM address and read (one word a cycle, section order)
-     - 2 to 4
-   * - q derivation and beat formation
-     - 5
-   * - beats, two per section
-     - 6 to 9
-   * - broadcast pipeline to the eight tiles
-     - 2 stages
-   * - tile shadow registers
-     - 1
-   * - swap at the tile input
-     - 18 (the first strobe's tile input cycle)
+     - cycle, counted from port cycle P
+   * - packet start taken by the loader
+     - P + 1
+   * - SRAM read of section 0, of section 1
+     - P + 2, P + 4
+   * - q = p^2, four pipeline stages (Booth digits, carry-save rows, split final add)
+     - from the read data
+   * - beats at the tile ports: z and p of sections 0 and 1, then q of sections 0 and 1
+     - P + 7, P + 9, P + 11, P + 13
+   * - swap at the tile ports, with the strobe of port cycle P + 16
+     - P + 17
 
-The load needs 13 cycles with two sections, and the swap itself travels with the first strobe's timing. We fix the lead
-at 16 cycles, which leaves three cycles of margin. A packet start that comes less than 16 cycles after the previous
+The set is in every tile's shadow registers four cycles before the swap, with two sections, and the swap travels down
+the same two-stage bus pipeline as the beats, so it reaches all eight tiles in one cycle. We fix the lead at 16 cycles.
+Beats and NCO words share the bus, one NCO word in each cycle that the beats leave free. A packet start that comes less than 16 cycles after the previous
 accepted one on the same radio is ignored and sets that radio's ``start_overrun`` status bit. The running load finishes
 unchanged.
 
