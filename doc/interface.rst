@@ -231,7 +231,7 @@ APB register map
 
 The APB slave follows AMBA APB with wait states and error responses, without ``PSTRB`` or ``PPROT``. Addresses are byte
 addresses, and every register is 32 bits wide. An access whose address is not listed, or whose two low bits are not
-zero, ends with ``apb_pslverr``, writes nothing, and reads zero.
+zero, ends with ``apb_pslverr`` after one wait state, writes nothing, and reads zero.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ Resets and the first cycle after them
      - held with ``apb_pready`` low until the synchronized reset ends two ``pclk`` cycles later, then completes
        normally
    * - APB access to a ``clk`` register while ``rst_n`` is low, or while the APB side still sees it low
-     - ends at once with ``apb_pslverr``, nothing is written, read data zero
+     - ends with ``apb_pslverr`` after one wait state, nothing is written, read data zero
    * - ``rst_n`` falls while such an access waits
      - the access ends with ``apb_pslverr``; the request is dropped, whether or not the ``clk`` side has acted on it
    * - APB access to a ``pclk`` register while ``rst_n`` is low
