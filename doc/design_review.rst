@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the specification and
 the plan. Each finding below was shown with a concrete failing case, and the plan was then fixed. Findings R13 to R16
 come from a second reading of the fixed plan. The last column names the testbench run or flow run that covers each
-finding; bench runs are named by their ``+test`` argument.
+finding; bench runs are named by their ``+test`` argument and the model's vector cases by their name. R6, R10 and R13
+rest on runs after the clock tree and routing, which have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -39,14 +40,14 @@ finding; bench runs are named by their ``+test`` argument.
        repeating the last write.
      - serious
      - Both ends are held in reset while either domain is, through synchronized copies of the other reset.
-     - ``resets`` (each reset alone after odd and even transfer counts, first access after each reset)
+     - ``reset_clk`` and ``reset_apb`` (each reset alone after odd and even transfer counts, first access after each reset)
    * - R5
      - A rate converter aligned to reset gives a latency that depends on when the stream starts, and a stream with
        four strobes in five cycles has no stated outcome.
      - serious
      - The converter starts a fixed time after the stream's first strobe, flushes and re-arms after idle, and sets a
        sticky error on overflow or underflow.
-     - ``streams`` (staggered starts, idle gap, broken stream)
+     - ``stream`` (staggered starts, idle gap, overflow, underflow, strobes in the gap), ``patterns``
    * - R6
      - Port budgets measured from the ``clk`` pin fail by the whole insertion delay once the tree is built.
      - serious
@@ -56,12 +57,12 @@ finding; bench runs are named by their ``+test`` argument.
      - The kit's SRAM model ORs each write into the old word and gives X while ``ce_in`` is low.
      - minor
      - The project's own model with a plain write, and a wrapper that holds read data.
-     - ``sram`` (write and read-back of both SRAMs, collision with the loader)
+     - ``apb`` (write and read-back of both SRAMs, accesses while both loaders read)
    * - R8
      - ``rst_n`` cannot take effect with ``clk`` stopped, since the synchronizer is made of synchronous flops.
      - minor
      - The least low time of ``rst_n`` is given with ``clk`` running, and the APB side sees the reset from the pin.
-     - ``resets``
+     - ``reset_clk`` (clk-register accesses refused while the APB side sees ``rst_n`` low)
    * - R9
      - The notch loop has about 725 ps per stage at SS after the flop, uncertainty and OCV, not 800 ps, and a mux
        enable would cost another 55 ps.
@@ -98,17 +99,17 @@ finding; bench runs are named by their ``+test`` argument.
      - serious
      - The last sample is marked at the tile input while it is still in the notch sections, and the interpolator takes
        the five flush zeros on the next five cycles. A stream gap of 16 cycles lets the old stream drain first.
-     - ``streams`` (pattern 10011, length not a multiple of three)
+     - ``stream`` (pattern 10011 with lengths 31, 32, 29 and 1, gaps of exactly 16), the model's ``flush`` vectors on the tile
    * - R15
      - A swap that clears every section in one cycle lets old samples still in the notch pipeline enter the cleared
        loop with the new coefficients, so the new packet does not start from rest.
      - serious
      - The first sample carries a marker, and each stage changes its coefficients and discards its history and feedback
        when the marker reaches it.
-     - ``packets`` (strobes continuous across the packet boundary)
+     - ``packets`` (strobes continuous across the packet boundary), the model's ``swap`` vectors on the tile
    * - R16
      - A ``rst_n`` pulse of four ``clk`` cycles (3.75 ns) can fall between two ``pclk`` edges, so only the ``clk`` end
        of a crossing is reset, and a write is lost or repeated.
      - serious
      - The least low time of each reset is given in both clocks (``rst_n`` at least 16 ``clk`` cycles and 12 ns).
-     - ``resets`` (least low time at several phases, both toggle values)
+     - ``reset_min`` (least low time at four phases of the other clock, both toggle values)

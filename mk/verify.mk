@@ -8,7 +8,8 @@ TILE_CASES := patterns swap flush fullscale gap_error cadence
 ASAP7_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TILE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/txdfe_tile.json'))['files']))")
 
-.PHONY: model-check taps-check taps-check-fails vectors-check tile-vectors bench signoff-bench mutants ci
+.PHONY: model-check taps-check taps-check-fails vectors-check tile-vectors tile-vectors-fails \
+	signoff-top-function signoff-tile-function ci ci-verify ci-layout
 
 model-check: taps-check taps-check-fails vectors-check
 	$(PYTHON) model/test_model.py
@@ -34,12 +35,31 @@ $(VERIFY)/tile_vectors/Vtile_vectors_tb: $(TILE_RTL) tests/tile_vectors_tb.sv
 tile-vectors: $(VERIFY)/tile_vectors/Vtile_vectors_tb
 	for name in $(TILE_CASES); do $< +case=$$name || exit 1; done
 
-signoff-bench:
-	signoff run signoff/txdfe_top.toml --only lock,design,bench
+SIGNOFF_CORES ?= 6
 
-mutants:
-	signoff run signoff/txdfe_top.toml --only mutants
+# Lock, design, bench and goals at the top, with the mutants once the bench passes.
+signoff-top-function:
+	signoff run signoff/txdfe_top.toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_CORES) \
+		--out $(VERIFY)/signoff_top
+
+# The tile is tested where it stands, in the top's bench.
+signoff-tile-function:
+	signoff run signoff/txdfe_tile.toml --only lock,design,bench -j 2 --out $(VERIFY)/signoff_tile
 
 # The replay must reject a wrong expectation (one digit changed on line 121 of the swap case).
 tile-vectors-fails: $(VERIFY)/tile_vectors/Vtile_vectors_tb
 	! $< +case=swap +expect=tests/cases/tile_swap_bad.exp
+
+# ============================================================================
+# CONTINUOUS INTEGRATION
+# ============================================================================
+
+# Checks on sources and the flow through global placement run side by side:
+# signoff takes SIGNOFF_CORES and the flow NUM_CORES.
+ci-verify: model-check tile-vectors tile-vectors-fails signoff-top-function signoff-tile-function
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory VARIANT=ci floorplan-check-fails
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-verify ci-layout
