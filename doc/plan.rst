@@ -383,9 +383,10 @@ phases of the other clock, with both toggle values.
 Floorplan
 ---------
 
-A tile holds about 4,000 to 4,500 flops. The interpolator's 50 partial sums alone are about 1,500 bits. As ``SDFHx1``
-these take about 1,500 um2, and with the rest of the logic a tile needs about 3,800 um2. At the starting utilization of
-58% that is a square of about 82 um. The first synthesis fixes the figure (see Sizing).
+A tile holds 4,209 flops, of which the interpolator's 50 partial sums take about 1,500 bits. The first synthesis with
+one notch section gives 5,441 um2 of cells once the flops are scan flops. At the starting utilization of 58% the core is
+a square of 96.93 um, and with the 1.08 um ring for the rails the tile is 99.09 um square. The flow derives the side
+from the synthesized area before floorplan, so the figure follows the RTL.
 
 The top places the tiles in two rows of eight, all in R0. Column c holds chain 2c in the north row and chain 2c + 1 in
 the south row, so a column's modem pins lie above it and its DAC lanes below it. Radio 0 takes columns 0 to 3 and radio 1
@@ -413,7 +414,8 @@ columns 4 to 7.
      - 30 x full height
      - SRAM 1 (pins face west), loader 1
 
-With 82 um tiles this gives about 796 x 194 um, close to 4:1. Each SRAM sits flush with the core edge, because short
+With 99.09 um tiles, channels of 10.2 um between columns and 11.9 um between the rows, the die is 936.8 x 232.2 um,
+4.03 to 1. Each SRAM sits flush with the core edge, because short
 rows beside a macro get no taps. The tile's pins follow the data flow: samples on the north edge, the DAC lane on the
 south edge, the clock at the middle of the west edge, configuration, reset and status on the west edge and scan on the
 east edge, all on M4 and M5. The tile routes on M1 to M5. The top routes to M7. A north tile's lane crosses the south

@@ -7,9 +7,11 @@ module txdfe_tb;
   import txdfe_tb_pkg::*;
 
   localparam int RING = 64;
+  localparam int SLOTS = 2 * CHAINS;   // chain models, then one twin per chain
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MAX_FAILURES = 10;
   localparam int REGISTER_WAITS = 1;   // pclk register access, or an error response
+  localparam int OVERLAP_STEPS = 50;   // packet start against NCO_APPLY, one clk cycle a step
 
   // DATA KINDS
   localparam int KIND_RANDOM = 0;
@@ -25,6 +27,11 @@ module txdfe_tb;
   localparam logic [15:0] ADDR_NCO = 16'h0100;
   localparam logic [15:0] ADDR_SRAM0 = 16'h1000;
   localparam logic [15:0] ADDR_SRAM1 = 16'h2000;
+
+  // OUTCOMES OF A PACKET THAT AN APPLY MEETS
+  localparam int TWIN_OPEN = 0;
+  localparam int TWIN_KEPT = 1;     // the packet kept the old words
+  localparam int TWIN_TAKEN = 2;    // the packet took the new set
 
   // CROSSING KINDS, FOR TOGGLE PARITY
   localparam int CROSS_SRAM = 0;
@@ -135,26 +142,26 @@ module txdfe_tb;
   int unsigned bench_random = 32'h1234_5678;
 
   // STREAM MODEL
-  bit stream_active [CHAINS];
-  bit stream_broken [CHAINS];
-  bit stream_seen [CHAINS];
-  longint stream_first [CHAINS];
-  longint stream_last [CHAINS];
-  int stream_count [CHAINS];
-  longint ignore_from [CHAINS];
-  longint ignore_until [CHAINS];
+  bit stream_active [SLOTS];
+  bit stream_broken [SLOTS];
+  bit stream_seen [SLOTS];
+  longint stream_first [SLOTS];
+  longint stream_last [SLOTS];
+  int stream_count [SLOTS];
+  longint ignore_from [SLOTS];
+  longint ignore_until [SLOTS];
 
   // DATA PATH MODEL
-  section_coef_t active_coef [CHAINS][MAX_SECTIONS];
-  section_state_t notch_state [CHAINS][MAX_SECTIONS];
-  int unsigned active_freq [CHAINS];
-  int unsigned active_offset [CHAINS];
-  int unsigned nco_phase [CHAINS];
-  int history_re [CHAINS][6];
-  int history_im [CHAINS][6];
+  section_coef_t active_coef [SLOTS][MAX_SECTIONS];
+  section_state_t notch_state [SLOTS][MAX_SECTIONS];
+  int unsigned active_freq [SLOTS];
+  int unsigned active_offset [SLOTS];
+  int unsigned nco_phase [SLOTS];
+  int history_re [SLOTS][6];
+  int history_im [SLOTS][6];
 
   // SWAP MODEL
-  swap_t swaps [CHAINS][$];
+  swap_t swaps [SLOTS][$];
   int unsigned shadow_freq [CHAINS];
   int unsigned shadow_offset [CHAINS];
   bit packet_seen [RADIOS];
@@ -163,6 +170,17 @@ module txdfe_tb;
   bit apply_busy [RADIOS];
   longint apply_done [RADIOS];
   int packets_accepted [RADIOS];
+
+  // A packet load that an apply meets may take the new words or not. Its radio then runs a twin
+  // model per chain that took them, and the DAC lanes decide between the two for the whole radio.
+  bit twin_on [CHAINS];
+  bit apply_overlap [RADIOS];     // the test lets an apply meet a packet load
+  bit apply_coming [RADIOS];      // queued to the APB server, not yet begun
+  bit pending_unknown [RADIOS];
+  longint twin_packet [RADIOS];
+  longint twin_until [RADIOS];
+  int twin_choice [RADIOS];       // TWIN_OPEN, TWIN_KEPT or TWIN_TAKEN
+  int twin_outcomes [RADIOS][3];
 
   // STATUS MODEL
   logic [19:0] status_bits = '0;
@@ -195,14 +213,14 @@ module txdfe_tb;
   event apb_kick;
 
   // EXPECTED AND SEEN LANES
-  logic [83:0] expect_lane [CHAINS][RING];
-  int expect_samples [CHAINS][RING];
-  int expect_index [CHAINS][RING][3];
+  logic [83:0] expect_lane [SLOTS][RING];
+  int expect_samples [SLOTS][RING];
+  int expect_index [SLOTS][RING][3];
   logic [83:0] seen_lane [CHAINS][RING];
 
   // MEASUREMENT
   bit measure_on = 1'b0;
-  probe_t probes [CHAINS][$];
+  probe_t probes [SLOTS][$];
   latency_t latencies [$];
   int latency_max = 0;
   int ambiguous_probes = 0;
@@ -271,7 +289,7 @@ module txdfe_tb;
   // MODEL STATE CHANGES
 
   function automatic void clear_ring_from(longint from);
-    for (int c = 0; c < CHAINS; c++) begin
+    for (int c = 0; c < SLOTS; c++) begin
       for (longint t = from; t < from + RING - 1; t++) begin
         expect_lane[c][t % RING] = '0;
         expect_samples[c][t % RING] = 0;
@@ -290,7 +308,7 @@ module txdfe_tb;
   endfunction
 
   function automatic void raise_error(int c, longint n);
-    set_status(c, 1'b1, n + 64);
+    set_status(c % CHAINS, 1'b1, n + 64);
   endfunction
 
   function automatic void model_reset(longint n);
@@ -299,7 +317,7 @@ module txdfe_tb;
     reset_fell_at = n;
     reset_ignore_from = n;
     reset_ignore_until = n + 5;
-    for (int c = 0; c < CHAINS; c++) begin
+    for (int c = 0; c < SLOTS; c++) begin
       stream_active[c] = 1'b0;
       stream_broken[c] = 1'b0;
       stream_seen[c] = 1'b0;
@@ -311,15 +329,21 @@ module txdfe_tb;
       end
       active_freq[c] = 0;
       active_offset[c] = 0;
-      shadow_freq[c] = 0;
-      shadow_offset[c] = 0;
       nco_phase[c] = 0;
       swaps[c].delete();
       probes[c].delete();
     end
+    for (int c = 0; c < CHAINS; c++) begin
+      shadow_freq[c] = 0;
+      shadow_offset[c] = 0;
+      twin_on[c] = 1'b0;
+    end
     for (int r = 0; r < RADIOS; r++) begin
       packet_seen[r] = 1'b0;
       nco_pending[r] = 1'b0;
+      pending_unknown[r] = 1'b0;
+      twin_choice[r] = TWIN_OPEN;
+      twin_until[r] = NEVER;
     end
     for (int b = 0; b < 20; b++) set_status(b, 1'b0, n + 8);
     for (int k = 0; k < 3; k++) crossing_count[k] = 0;
@@ -335,6 +359,8 @@ module txdfe_tb;
       staged_offset[c] = '0;
       rate_samples[c] = 0;
       for (int t = 0; t < RING; t++) seen_lane[c][t] = '0;
+    end
+    for (int c = 0; c < SLOTS; c++) begin
       for (int m = 0; m < 6; m++) begin
         history_re[c][m] = 0;
         history_im[c][m] = 0;
@@ -348,6 +374,11 @@ module txdfe_tb;
       apply_busy[r] = 1'b0;
       apply_done[r] = -100;
       packets_accepted[r] = 0;
+      apply_overlap[r] = 1'b0;
+      apply_coming[r] = 1'b0;
+      twin_packet[r] = 0;
+      twin_until[r] = NEVER;
+      for (int k = 0; k < 3; k++) twin_outcomes[r][k] = 0;
       for (int w = 0; w < 256; w++) begin
         sram_word[r][w] = '0;
         sram_known[r][w] = 1'b0;
@@ -500,7 +531,7 @@ module txdfe_tb;
       out_im[p] = interp_phase(history_im[c], p);
       schedule(c, INTERP * i + p, out_re[p], out_im[p]);
     end
-    if (probe && measure_on) begin
+    if (probe && measure_on && c < CHAINS) begin
       entry.strobe = n;
       entry.first = stream_first[c];
       entry.index = i;
@@ -599,24 +630,43 @@ module txdfe_tb;
 
   function automatic void model_packet(int r, int index, longint n);
     bit carry;
+    bit meets;
     int c;
     section_coef_t coef [MAX_SECTIONS];
     swap_t swap;
+    swap_t taken;
     if (clk_reset_on || n < accept_from) return;
     if (packet_seen[r] && n - packet_last[r] < PKT_LEAD) begin
       set_status(16 + r, 1'b1, n + 24);
       return;
     end
-    if (apply_busy[r] || n < apply_done[r] + 4)
+    meets = apply_coming[r] || apply_busy[r] || n < apply_done[r] + 4;
+    if (meets && !apply_overlap[r])
       bench_error($sformatf("packet start of radio %0d meets an NCO apply", r));
+    if (meets && twin_on[CHAINS_PER_RADIO * r])
+      bench_error($sformatf("a second packet start of radio %0d meets an NCO apply", r));
     packet_seen[r] = 1'b1;
     packet_last[r] = n;
     packets_accepted[r]++;
-    carry = nco_pending[r];
+
+    // The words of an apply that this load meets are taken by this swap or by the next one, and
+    // the pending bit is not known until then.
+    carry = nco_pending[r] && !meets;
     if (carry) begin
       nco_pending[r] = 1'b0;
       set_status(18 + r, 1'b0, n + 24);
     end
+    if (meets) begin
+      pending_unknown[r] = 1'b1;
+      twin_packet[r] = n;
+      twin_choice[r] = TWIN_OPEN;
+      twin_until[r] = NEVER;
+      for (int k = 0; k < CHAINS_PER_RADIO; k++) twin_start(CHAINS_PER_RADIO * r + k);
+    end else if (twin_on[CHAINS_PER_RADIO * r]) begin
+      pending_unknown[r] = 1'b0;
+      twin_until[r] = n + PKT_LEAD + LATENCY_BASE + 40;
+    end
+
     for (int s = 0; s < MAX_SECTIONS; s++) begin
       if (s < NOTCH_SECTIONS && !sram_known[r][2 * index + s])
         bench_error($sformatf("radio %0d set %0d selected before it was written", r, index));
@@ -631,7 +681,87 @@ module txdfe_tb;
       swap.freq = shadow_freq[c];
       swap.offset = shadow_offset[c];
       swaps[c].push_back(swap);
+      if (!twin_on[c]) continue;
+      taken = swap;
+      if (meets) begin
+        taken.nco = 1'b1;
+        taken.freq = staged_freq[c];
+        taken.offset = staged_offset[c];
+      end
+      swaps[CHAINS + c].push_back(taken);
     end
+  endfunction
+
+  // TWIN MODELS
+
+  function automatic void twin_start(int c);
+    int t;
+    t = CHAINS + c;
+    stream_active[t] = stream_active[c];
+    stream_broken[t] = stream_broken[c];
+    stream_seen[t] = stream_seen[c];
+    stream_first[t] = stream_first[c];
+    stream_last[t] = stream_last[c];
+    stream_count[t] = stream_count[c];
+    ignore_from[t] = ignore_from[c];
+    ignore_until[t] = ignore_until[c];
+    active_coef[t] = active_coef[c];
+    notch_state[t] = notch_state[c];
+    active_freq[t] = active_freq[c];
+    active_offset[t] = active_offset[c];
+    nco_phase[t] = nco_phase[c];
+    history_re[t] = history_re[c];
+    history_im[t] = history_im[c];
+    swaps[t] = swaps[c];
+    expect_lane[t] = expect_lane[c];
+    expect_samples[t] = expect_samples[c];
+    expect_index[t] = expect_index[c];
+    twin_on[c] = 1'b1;
+  endfunction
+
+  function automatic bit twin_same(int c);
+    int t;
+    t = CHAINS + c;
+    if (active_freq[t] != active_freq[c] || active_offset[t] != active_offset[c] || nco_phase[t] != nco_phase[c])
+      return 1'b0;
+    if (history_re[t] != history_re[c] || history_im[t] != history_im[c]) return 1'b0;
+    if (swaps[t].size() != swaps[c].size() || stream_count[t] != stream_count[c]) return 1'b0;
+    for (int s = 0; s < MAX_SECTIONS; s++)
+      if (notch_state[t][s] != notch_state[c][s] || active_coef[t][s] != active_coef[c][s]) return 1'b0;
+    for (int slot = 0; slot < RING; slot++)
+      if (expect_lane[t][slot] !== expect_lane[c][slot]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Both models have taken the next packet's words and flushed the older samples by now.
+  function automatic void twin_stop(int r);
+    int c;
+    string outcome [3];
+    outcome = '{"showed no difference", "kept the old words", "took the new set"};
+    for (int k = 0; k < CHAINS_PER_RADIO; k++) begin
+      c = CHAINS_PER_RADIO * r + k;
+      if (!twin_same(c)) bench_error($sformatf("chain %0d and its twin model still differ when retired", c));
+      twin_on[c] = 1'b0;
+    end
+    twin_outcomes[r][twin_choice[r]]++;
+    $display("radio %0d packet start in cycle %0d met an NCO apply and %s", r, twin_packet[r],
+             outcome[twin_choice[r]]);
+    twin_until[r] = NEVER;
+  endfunction
+
+  // Compares a lane with both models of its chain. The first lane that only one of them gives
+  // fixes the outcome for every chain of the radio.
+  function automatic bit twin_match(int c, logic [83:0] lane, int slot);
+    int r;
+    bit kept;
+    bit taken;
+    r = c / CHAINS_PER_RADIO;
+    kept = lane === expect_lane[c][slot];
+    taken = lane === expect_lane[CHAINS + c][slot];
+    if (twin_choice[r] == TWIN_OPEN && kept != taken) twin_choice[r] = kept ? TWIN_KEPT : TWIN_TAKEN;
+    if (twin_choice[r] == TWIN_KEPT) return kept;
+    if (twin_choice[r] == TWIN_TAKEN) return taken;
+    return kept;
   endfunction
 
   // A tile holds one pending swap and one shadow set. A swap that is due but not yet taken when
@@ -679,18 +809,23 @@ module txdfe_tb;
       seen_lane[c][slot] = lane;
       care = !(n >= reset_ignore_from && n < reset_ignore_until) && !(n >= ignore_from[c] && n < ignore_until[c]);
       if (care) begin
-        if (lane !== expect_lane[c][slot]) begin
+        if (twin_on[c] ? !twin_match(c, lane, slot) : lane !== expect_lane[c][slot]) begin
           fail($sformatf("DAC chain %0d cycle %0d: expected%s got%s (samples %0d %0d %0d of the stream that started in cycle %0d)",
                          c, n, lane_text(expect_lane[c][slot]), lane_text(lane), expect_index[c][slot][0],
                          expect_index[c][slot][1], expect_index[c][slot][2], stream_first[c]));
+          if (twin_on[c])
+            $display("  or with the apply's words taken by the packet in cycle %0d:%s", twin_packet[c / CHAINS_PER_RADIO],
+                     lane_text(expect_lane[CHAINS + c][slot]));
         end else begin
           checked_samples += expect_samples[c][slot];
           if (n >= rate_from && n < rate_until) rate_samples[c] += expect_samples[c][slot];
         end
       end
-      expect_lane[c][slot] = '0;
-      expect_samples[c][slot] = 0;
-      for (int j = 0; j < 3; j++) expect_index[c][slot][j] = -1;
+      for (int t = c; t < SLOTS; t += CHAINS) begin
+        expect_lane[t][slot] = '0;
+        expect_samples[t][slot] = 0;
+        for (int j = 0; j < 3; j++) expect_index[t][slot][j] = -1;
+      end
     end
   endfunction
 
@@ -784,6 +919,7 @@ module txdfe_tb;
     if (finished) return;
     check_lanes(n);
     run_probes(n);
+    for (int r = 0; r < RADIOS; r++) if (n >= twin_until[r]) twin_stop(r);
 
     reset_low = (n >= reset_fall_at) && (n < reset_rise_at);
     if (reset_low && !clk_reset_on) model_reset(n);
@@ -809,6 +945,7 @@ module txdfe_tb;
       next_strobe(c, n, strobe, ire, qim, breaks);
       sample_bus[25 * c +: 25] = {strobe, 12'(qim), 12'(ire)};
       model_strobe(c, n, strobe, ire, qim, breaks);
+      if (twin_on[c]) model_strobe(CHAINS + c, n, strobe, ire, qim, breaks);
     end
 
     rst_n = !reset_low;
@@ -912,6 +1049,7 @@ module txdfe_tb;
     end else if (address == ADDR_STATUS) begin
       expected = 32'(status_bits);
       for (int b = 0; b < 20; b++) if (status_settle[b] > started) mask[b] = 1'b0;
+      for (int radio = 0; radio < RADIOS; radio++) if (pending_unknown[radio]) mask[18 + radio] = 1'b0;
     end else if (address >= ADDR_NCO && address < ADDR_NCO + 8 * CHAINS) begin
       c = (address - ADDR_NCO) >> 3;
       expected = address[2] ? 32'(staged_offset[c]) : 32'(staged_freq[c]);
@@ -926,8 +1064,13 @@ module txdfe_tb;
   function automatic void apply_begin(logic [1:0] radios);
     for (int r = 0; r < RADIOS; r++) begin
       if (!radios[r]) continue;
-      if (packet_seen[r] && cycle < packet_last[r] + PKT_LEAD + 8)
+      if (!apply_overlap[r] && packet_seen[r] && cycle < packet_last[r] + PKT_LEAD + 8)
         bench_error($sformatf("NCO apply of radio %0d too close to a packet start", r));
+
+      // An apply that begins after the swap has reached the tiles cannot be taken by it.
+      if (twin_on[CHAINS_PER_RADIO * r] && twin_choice[r] == TWIN_OPEN && cycle > twin_packet[r] + PKT_LEAD)
+        twin_choice[r] = TWIN_KEPT;
+      apply_coming[r] = 1'b0;
       for (int k = 0; k < CHAINS_PER_RADIO; k++)
         foreach (swaps[CHAINS_PER_RADIO * r + k][m])
           if (swaps[CHAINS_PER_RADIO * r + k][m].nco)
@@ -1406,7 +1549,66 @@ module txdfe_tb;
     add_packet(1, start, 1);
     wait_cycle(start + 60);
     status_check();
+
+    // applies that meet packet loads, one clk cycle further on at each step
+    for (int c = 0; c < CHAINS; c++) stop_stream(c);
+    wait_quiet();
+    first = cycle + 30;
+    for (int c = 0; c < CHAINS; c++) void'(add_pattern(c, first, (c + 3) % 10, 100000));
+    add_packet(0, first - PKT_LEAD, 2);
+    add_packet(1, first - PKT_LEAD, 2);
+    wait_cycle(first + 20);
+    for (int step = 0; step < OVERLAP_STEPS; step++) retune_overlap(step);
+    for (int c = 0; c < CHAINS; c++) stop_stream(c);
+    wait_quiet();
+    for (int r = 0; r < RADIOS; r++) begin
+      $display("radio %0d: %0d packet loads met an apply, %0d kept the old words, %0d took the new set", r,
+               twin_outcomes[r][0] + twin_outcomes[r][1] + twin_outcomes[r][2], twin_outcomes[r][TWIN_KEPT],
+               twin_outcomes[r][TWIN_TAKEN]);
+      if (twin_outcomes[r][TWIN_KEPT] + twin_outcomes[r][TWIN_TAKEN] < OVERLAP_STEPS / 2)
+        fail($sformatf("only %0d packet loads of radio %0d met an apply with a visible outcome",
+                       twin_outcomes[r][TWIN_KEPT] + twin_outcomes[r][TWIN_TAKEN], r));
+    end
     run_end();
+  endtask
+
+  // One step of the sweep. New words are staged for every chain, and a reference edge of pclk is
+  // chosen whose phase against clk is step mod 15 fifteenths of a cycle (the two clocks line up
+  // again every 15 pclk periods). The packet starts fall step + 3 cycles after that edge on radio 0
+  // and five cycles later on radio 1, and the apply is set up six pclk periods after it, so the
+  // steps move each load window across the apply's words.
+  task automatic retune_overlap(int step);
+    longint reference;
+    longint start [RADIOS];
+    longint next [RADIOS];
+    real phase;
+    for (int c = 0; c < CHAINS; c++) apb_write(nco_address(c, step % 2 == 1), rand32());
+    for (int r = 0; r < RADIOS; r++) begin
+      apply_overlap[r] = 1'b1;
+      apply_coming[r] = 1'b1;
+    end
+    for (int edges = 0; edges < 64; edges++) begin
+      @(negedge pclk);
+      phase = $realtime / clk_period;
+      if (int'($floor(15.0 * (phase - $floor(phase)))) == step % 15) break;
+    end
+    reference = cycle;
+    start[0] = reference + 3 + step;
+    start[1] = start[0] + 5;
+    add_packet(0, start[0], step % 2);
+    add_packet(1, start[1], 1 - step % 2);
+    repeat (5) @(negedge pclk);
+    nco_apply(2'b11);
+
+    // the next packet takes the whole new set, with a set that differs from both before it
+    for (int r = 0; r < RADIOS; r++) begin
+      next[r] = cycle + 8;
+      if (next[r] < start[r] + PKT_LEAD + 4) next[r] = start[r] + PKT_LEAD + 4;
+      add_packet(r, next[r], 2);
+    end
+    wait_cycle((next[0] > next[1] ? next[0] : next[1]) + PKT_LEAD + 10);
+    for (int r = 0; r < RADIOS; r++) apply_overlap[r] = 1'b0;
+    status_check();
   endtask
 
   // STREAM RULES
