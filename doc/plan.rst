@@ -356,8 +356,9 @@ synchronizers are bypassed, so the resets can be controlled from the pins.
 
 ``rst_n`` resets the ``clk`` domain. It reaches the tiles through one distribution register at the top and the tile's
 own reset register. The first strobe and packet start that the block accepts after ``rst_n`` rises are those in port
-cycle t_r + 3, where t_r is the first cycle in which ``rst_n`` is high. The DAC lanes are zero from the fifth cycle after
-``rst_n`` falls until a new stream is read out.
+cycle t_r + 3, where t_r is the first cycle in which ``rst_n`` is high. The DAC lanes are zero from the sixth cycle after
+``rst_n`` falls until a new stream is read out. The DAC strip has no reset of its own and follows the tiles' lane
+registers, which are reset, one cycle later.
 
 ``presetn`` resets the ``pclk`` domain. Both ends of every crossing are held in reset while either domain is in reset,
 because each side takes the other's reset through its own synchronizer. Requests in flight are dropped, and held data is

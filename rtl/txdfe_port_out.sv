@@ -1,27 +1,16 @@
-// DAC port registers along the south edge, zero while the clk domain is in reset.
+// DAC port registers along the south edge.
 module txdfe_port_out
   import txdfe_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,                              // tile reset register, registered again here
   input  logic [CHAINS*LANE_W-1:0] lane,
   output logic [CHAINS*LANE_W-1:0] dac_sample
 );
 
-  logic rst_q;
-
+  // The tiles' lane registers are zero in reset, so the strip needs no reset of
+  // its own. A reset here would fan out to all 1,344 registers across the die.
   always_ff @(posedge clk) begin
-    rst_q <= rst_n;
-  end
-
-  for (genvar l = 0; l < CHAINS; l++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (!rst_q) begin
-        dac_sample[LANE_W*l +: LANE_W] <= '0;
-      end else begin
-        dac_sample[LANE_W*l +: LANE_W] <= lane[LANE_W*l +: LANE_W];
-      end
-    end
+    dac_sample <= lane;
   end
 
 endmodule

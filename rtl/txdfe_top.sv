@@ -75,7 +75,6 @@ module txdfe_top
 
   txdfe_port_out u_port_out (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
     .lane       (lane),
     .dac_sample (dac_sample)
   );

@@ -192,7 +192,7 @@ module txdfe_tb;
   longint reset_fall_at = 0;
   longint reset_rise_at = 24;
   longint reset_ignore_from = 0;
-  longint reset_ignore_until = 5;
+  longint reset_ignore_until = 6;
   longint reset_rose_at = 0;
   longint reset_fell_at = 0;
   int crossing_count [3];
@@ -316,7 +316,7 @@ module txdfe_tb;
     accept_from = NEVER;
     reset_fell_at = n;
     reset_ignore_from = n;
-    reset_ignore_until = n + 5;
+    reset_ignore_until = n + 6;
     for (int c = 0; c < SLOTS; c++) begin
       stream_active[c] = 1'b0;
       stream_broken[c] = 1'b0;
