@@ -1,6 +1,106 @@
 include = "signoff/txdfe_top.limits.toml"
 design = "design.json"
 
+[vars]
+top = "build/flow/txdfe_top/results/asap7/txdfe_top/base"
+tile = "build/flow/txdfe_tile/results/asap7/txdfe_tile/base"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/txdfe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/txdfe_top.sdc"]
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "txdfe_tile"
+lef = "$tile/txdfe_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/txdfe_tile_slow.lib", typical = "$tile/txdfe_tile_typ.lib", fast = "$tile/txdfe_tile_fast.lib" }
+
+# Budgets in shift, where the locked ones do not apply: the interface ports keep
+# their func budgets, and the scan ports leave 40% of the 5 ns period outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mdm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks and resets: drivers and loads only.
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after floorplan and stitched after global placement, with the tiles' chains"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, each taken by a two-flop synchroniser in the clk and the pclk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, so the tester drives the resets from the pins"
+
+# APB COMMAND HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross.request_toggle", "u_cross.acknowledge_toggle"]
+reason = "request and acknowledge toggles, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.command", "u_apb.low_held", "u_cross.answer", "u_nco_regs.*"]
+reason = "command, answer and staged NCO words are held until the synchronised toggle has been seen"

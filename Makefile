@@ -1,0 +1,167 @@
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
+BUILD := $(CURDIR)/build/flow
+NUM_CORES ?= 8
+VARIANT ?= base
+
+# The platform's list again, plus DFFHQx4: Yosys would map every flop to it,
+# and it has no scan twin. It must be given here, the platform overwrites it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# The flow's own make runs one step at a time, also under make -j: some steps
+# leave their SDC as a side effect that a parallel make would look for too early.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TMPDIR=/tmp
+
+.PHONY: all tile top ci-flow clean-flow
+
+# Picture of a placed database: layout_picture ODB PNG
+define layout_picture
+	openroad -python -no_splash -exit flow/scripts/place_picture.py $(1) $(2) 1600
+endef
+
+# ============================================================================
+# TILE
+# ============================================================================
+
+TILE_WORK := $(BUILD)/txdfe_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/txdfe_tile/$(VARIANT)
+TILE_FLOORPLAN_MK := $(TILE_WORK)/floorplan_$(VARIANT).mk
+TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(TILE_WORK) \
+	FLOW_VARIANT=$(VARIANT) TILE_FLOORPLAN_MK=$(TILE_FLOORPLAN_MK)
+
+.PHONY: tile-synth tile-size tile-floorplan tile-place tile-place-check tile-cts tile-route \
+	tile-final tile-abstract tile-picture
+
+tile-synth:
+	$(TILE) synth
+
+# The square side follows the synthesised area, so it is derived between
+# synthesis and floorplan and read back by the tile's config. A new side
+# invalidates the floorplan.
+$(TILE_FLOORPLAN_MK): $(TILE_RESULTS)/1_synth.odb flow/scripts/tile_size.tcl
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_size.tcl RUN_LOG_NAME_STEM=1_9_tile_size
+	$(TILE) clean_floorplan
+
+tile-size: tile-synth
+	$(MAKE) --no-print-directory $(TILE_FLOORPLAN_MK)
+
+tile-floorplan: tile-size
+	$(TILE) floorplan
+
+tile-place: tile-floorplan
+	$(TILE) place
+
+tile-place-check: tile-place
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place \
+		CHECK_ODB=$(TILE_RESULTS)/3_place.odb
+
+tile-cts: tile-place
+	$(TILE) cts
+
+tile-route: tile-cts
+	$(TILE) route
+
+tile-final: tile-route
+	$(TILE) finish
+
+# The top's views of the tile, from the placed database until the tile is
+# routed. One corner per session.
+TILE_ABSTRACT_SOURCE ?= 3_place
+TILE_VIEWS := $(foreach corner,slow typ fast,$(TILE_RESULTS)/txdfe_tile_$(corner).lib)
+
+$(TILE_RESULTS)/txdfe_tile_%.lib: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb flow/scripts/tile_abstract.tcl
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* \
+		ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$*
+
+tile-abstract: tile-place
+	$(MAKE) --no-print-directory $(TILE_VIEWS)
+
+tile-picture:
+	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_WORK)/txdfe_tile_place.png)
+
+tile: tile-place-check
+
+# ============================================================================
+# TOP
+# ============================================================================
+
+TOP_WORK := $(BUILD)/txdfe_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/txdfe_top/$(VARIANT)
+TOP_FLOORPLAN_MK := $(TOP_WORK)/floorplan_$(VARIANT).mk
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_top/config.mk WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(VARIANT) TOP_FLOORPLAN_MK=$(TOP_FLOORPLAN_MK) TILE_RESULTS=$(TILE_RESULTS)
+
+.PHONY: top-synth top-size top-floorplan top-floorplan-check top-place top-place-check top-picture
+
+top-synth: tile-abstract
+	$(TOP) synth
+
+# The outline, tile columns and SRAM places follow from the tile's abstract.
+$(TOP_FLOORPLAN_MK): $(TOP_RESULTS)/1_synth.odb $(TILE_RESULTS)/txdfe_tile.lef flow/scripts/top_floorplan.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_floorplan.tcl RUN_LOG_NAME_STEM=1_9_top_floorplan
+	$(TOP) clean_floorplan
+
+top-size: top-synth
+	$(MAKE) --no-print-directory $(TOP_FLOORPLAN_MK)
+
+top-floorplan: top-size
+	$(TOP) floorplan
+
+# The floorplan alone: macros, pins, grid and constraints, before any cell moves.
+top-floorplan-check: top-floorplan
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=2_9_check_floorplan \
+		CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb
+	$(CHECK_FLOORPLAN) --level txdfe_top --work $(TOP_WORK) --variant $(VARIANT) --stage 2_floorplan
+
+top-place: top-floorplan
+	$(TOP) place
+
+top-place-check: top-place
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place \
+		CHECK_ODB=$(TOP_RESULTS)/3_place.odb
+
+top-picture:
+	$(call layout_picture,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/txdfe_top_place.png)
+
+top: top-place-check
+
+# ============================================================================
+# CI
+# ============================================================================
+
+# The tile through placement in its own variant, without timing-driven global
+# placement and metrics reports, held to its constraints, taps, supplies and the
+# floorplan and scan targets. The top is synthesised on the tile's views from that
+# placement and floorplanned, and held to the same checks as far as a floorplan
+# goes, and its constraints to sign-off's on the synthesised netlist.
+CI_FLOW := VARIANT=ci GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
+
+.PHONY: ci-flow floorplan-check floorplan-check-fails early-tile early-top
+
+# After placement the checks run side by side, two cores each.
+ci-flow:
+	$(MAKE) --no-print-directory $(CI_FLOW) tile-place
+	$(MAKE) --no-print-directory $(CI_FLOW) -j 4 NUM_CORES=2 tile-place-check floorplan-check early-tile \
+		early-top top-floorplan-check
+
+floorplan-check:
+	$(CHECK_FLOORPLAN) --level txdfe_tile --work $(TILE_WORK) --variant $(VARIANT)
+
+# Shows the checker failing on settings that break the floorplan targets.
+floorplan-check-fails:
+	! $(CHECK_FLOORPLAN) --level txdfe_tile --work $(TILE_WORK) --variant $(VARIANT) \
+		--settings tests/cases/bad_tile_floorplan.mk
+
+early-tile: tile-place
+	signoff run signoff/txdfe_tile.toml --early $(TILE_RESULTS)/3_place.odb -D tile=$(TILE_RESULTS) \
+		-j $(NUM_CORES) --out $(BUILD)/signoff/txdfe_tile_early_$(VARIANT)
+
+early-top: top-synth
+	signoff run signoff/txdfe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+		-D tile=$(TILE_RESULTS) -D top=$(TOP_RESULTS) -j $(NUM_CORES) --out $(BUILD)/signoff/txdfe_top_early_$(VARIANT)
+
+clean-flow:
+	rm -rf $(BUILD)/txdfe_tile $(BUILD)/txdfe_top
+
+include mk/verify.mk mk/sizing.mk

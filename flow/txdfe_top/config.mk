@@ -1,0 +1,65 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = txdfe_top
+export DESIGN_NICKNAME = txdfe_top
+# RTL_DIR can point at a frozen copy of rtl/ for a run of record.
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+# The tile enters as its Liberty view. Its RTL stays out, because slang gives a
+# black box whose source it has read the tile's generate variables as parameters.
+export VERILOG_FILES = $(filter-out %/txdfe_tile.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(FLOW_DIR)/sdc/txdfe_top.sdc
+
+# The flow clears SDC_FILE after synthesis, so the hooks read this name.
+export TXDFE_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# MACROS
+# The tile's views come from its own run, one Liberty file a corner.
+TILE_RESULTS ?= $(PROJECT_DIR)/build/flow/txdfe_tile/results/asap7/txdfe_tile/base
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_RESULTS)/txdfe_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_RESULTS)/txdfe_tile_slow.lib
+export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Two-corner timing from synthesis on
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_RESULTS)/txdfe_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_RESULTS)/txdfe_tile_fast.lib
+
+# FLOORPLAN
+# Outline, tiles and SRAMs follow from the tile's size (top_floorplan.tcl),
+# written before floorplan to TOP_FLOORPLAN_MK.
+-include $(TOP_FLOORPLAN_MK)
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
+export SCAN_CHAINS = 18
+export SCAN_SYNC_FIRST = sync[./]stage1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

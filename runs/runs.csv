@@ -1,0 +1,10 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or_state,note
+2026-12-20-tile-floorplan-1,2026-12-20,txdfe_tile,floorplan,,,,,,5250,37162,rtl 17:05 uncommitted,PDN-0179 with 0.12 um M4 straps; one-track M4 straps build
+2026-12-20-tile-place-1,2026-12-20,txdfe_tile,3_place,8.4,0.0,0.8,,,5194,35877,rtl 17:05 uncommitted,ideal clocks; RVT first; scan stitched 2 chains
+2026-12-20-notch-sizing,2026-12-20,txdfe_tile,1_synth,,,,,,5134,39057,bd01104,NOTCH_SECTIONS 1 kept; 2 gives 53523 cells 6839 um2
+2026-12-20-top-place-1,2026-12-20,txdfe_top,3_place,-45.2,-1915.3,-3.4,,,2695,17993,rtl 17:05 uncommitted,tile views from tile 3_place; reset register merged across units
+2026-12-20-top-place-hier,2026-12-20,txdfe_top,3_place,-21.3,-254.2,-6.1,,,2740,18124,rtl 17:05 uncommitted,SYNTH_HIERARCHICAL=1 experiment; kept flat
+2026-12-20-ci-flow-1,2026-12-20,txdfe_tile,3_place,-78.6,-3966.0,-10.3,,,,,rtl 17:05 uncommitted,ci variant without timing-driven placement; 19 min on 4 cores; all checks pass
+2026-12-20-tile-place-2,2026-12-20,txdfe_tile,3_place,54.7,0.0,1.0,,,5345,37311,902b6d1,ideal clocks; scan ports buffered; run of record
+2026-12-20-top-place-2,2026-12-20,txdfe_top,3_place,-79.0,-4424.9,-0.3,,,2712,17915,902b6d1,merged reset register drives 1344 DAC resets; misses -47 ps
+2026-12-20-top-place-3,2026-12-20,txdfe_top,3_place,-40.9,-55.0,0.5,,,2558,16310,cf0e346,DAC strip without reset; two DAC port paths miss; run of record
