@@ -133,7 +133,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
     }
-    if {[catch {check_power_grid -net [$net getName]} message]} {
+    set grid_args [expr {$placed ? "" : "-floorplanning"}]
+    if {[catch {check_power_grid -net [$net getName] {*}$grid_args} message]} {
         lappend failures "supply [$net getName]: $message"
     }
 }
