@@ -454,8 +454,14 @@ Power
 
 The tile's grid runs M1 and M2 rails with M4 and M5 straps, and its M5 straps are its power pins. The top adds M6 and M7
 straps in the channels and over the tiles, and an M8 and M9 mesh fed at bump points. The specification's 3% of static
-drop is shared out as 1.0% in the tile and 2.0% in the top. Each SRAM counts 5 mW, and each tile counts the power of its
-own run on the sustained workload.
+drop is shared out as 1.0% in the tile and 2.0% in the top, because the two drops add. Each SRAM counts 5 mW, and each
+tile counts the power of its own run on the sustained workload, so the top's analysis carries the whole block's current.
+
+The bumps sit on a 50 um grid centred on the die, in five rows (y = 16.1, 66.1, 116.1, 166.1 and 216.1 um) and 19
+columns (x = 18.4 + 50k um, k = 0 to 18). VDD takes the sites whose row and column numbers add up to an even number and
+VSS the others, so each rail has a bump every 70.7 um on the diagonals and no point of the die lies more than 50 um from
+one. The top's IR analysis feeds each rail at its bump sites, on the M9 straps under each bump's 16 um pad, rather than
+over every strap.
 
 Test
 ----
