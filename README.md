@@ -49,9 +49,9 @@ Closed:
 
 Open:
 
-* Clock trees, routing, GDS, the tile views from a routed tile and the full `signoff run` at both levels. A trial
-  global route of an earlier tile (RTL of 17:05, not a run of record) had no overflow at 23% usage, but its stock clock
-  tree reached 441 ps against the tile's budget of 230 ps.
+* Clock trees, routing, GDS, the tile views from a routed tile and the full `signoff run` at both levels. A trial on
+  an earlier tile (run tile-route-trial, not a run of record) routed with no overflow and no DRC marker, but its stock
+  clock tree reached 441 ps of insertion against the tile's budget of 230 ps.
 * The top's two DAC port paths at -40.9 ps: the port strips have no placement region yet, so the placer puts the DAC
   registers away from their pins. The APB slave, NCO registers and loaders also sit in the middle channel rather than in
   the west and east ends.
