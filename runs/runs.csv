@@ -10,3 +10,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-20-top-place-3,2026-12-20,txdfe_top,3_place,-40.9,-55.0,0.5,,,2558,16310,cf0e346,DAC strip without reset; two DAC port paths miss; run of record
 2026-12-20-ci-flow-2,2026-12-20,txdfe_tile,3_place,-109.7,,1.9,,,,,cf0e346,ci variant; 16 min on 4 cores; all checks pass incl. top floorplan
 2026-12-20-tile-route-trial,2026-12-20,txdfe_tile,5_route,40.0,0.0,-23.6,0,0,,,rtl 17:05 uncommitted,trial of stock CTS and routing; clock insertion 441 ps against 230 ps budget
+2026-12-20-top-place-regions,2026-12-20,txdfe_top,3_4_place_resized,,,,,,,,cf0e346,regions over the end blocks: DPL-0036 on 366 cells outside the groups; dropped

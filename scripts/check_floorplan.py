@@ -285,7 +285,7 @@ def check_cells_inside(check, block, halo_um):
     check.expect(in_keepout == 0, f"keep-outs: {in_keepout} cells within {halo_um} um of a macro")
 
 
-def check_top(check, block, settings, work):
+def check_top(check, block):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     die = block.getDieArea()
@@ -407,6 +407,11 @@ def check_scan(check, block, settings, level, stitched):
         else:
             check.expect(clocks == {"clk"}, f"scan: chain {index} on clocks {clocks}")
         print(f"check_floorplan: chain {index}: {len(elements)} elements")
+    if level == "txdfe_top":
+        entered = sorted((name, pin) for name, pin, _ in blocks_seen)
+        tiles = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == "txdfe_tile"]
+        expected = sorted((name, f"scan_in[{inner}]") for name in tiles for inner in range(2))
+        check.expect(entered == expected, "scan: not every tile chain is entered exactly once")
     missing = [name for name in flops if name not in seen]
     doubled = [name for name, count in seen.items() if count > 1]
     check.expect(not missing, f"scan: {len(missing)} flops on no chain, such as {missing[:3]}")
@@ -454,7 +459,7 @@ def main():
         check_pins(check, placed, TILE_PIN_SIDES)
         check_cells_inside(check, placed, 0.0)
     else:
-        check_top(check, placed, settings, work)
+        check_top(check, placed)
         check_pins(check, placed, TOP_PIN_SIDES)
         # Cells have their places from global placement on.
         if stitched:
