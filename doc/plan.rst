@@ -484,7 +484,8 @@ Sizing
 ------
 
 ``NOTCH_SECTIONS`` is set in ``txdfe_pkg`` and never overridden at instantiation. We synthesize the tile with one and
-with two sections and keep the value nearer 28,000 cells per tile.
+with two sections and keep the value nearer 28,000 cells per tile. The first synthesis gave 39,057 cells with one
+section and 53,523 with two (run notch-sizing), so the tile has one section and a latency of 14 to 17 cycles.
 
 Verification
 ------------
