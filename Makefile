@@ -4,6 +4,15 @@ BUILD := $(CURDIR)/build/flow
 NUM_CORES ?= 8
 VARIANT ?= base
 
+# Rebuilds follow the content of the flow's inputs, not their dates (see
+# flow/scripts/stage_stamps.py). Sub-makes inherit the start time of the first.
+STAMPS = python3 flow/scripts/stage_stamps.py --work $(BUILD)/txdfe_tile --work $(BUILD)/txdfe_top
+STAMP_SINCE ?= $(shell date +%s)
+export STAMP_SINCE
+ifeq ($(MAKELEVEL),0)
+$(shell $(STAMPS) restore --variant $(VARIANT))
+endif
+
 # The platform's list again, plus DFFHQx4: Yosys would map every flop to it,
 # and it has no scan twin. It must be given here, the platform overwrites it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -81,6 +90,7 @@ tile-picture:
 	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_WORK)/txdfe_tile_place.png)
 
 tile: tile-place-check
+	$(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
 
 # ============================================================================
 # TOP
@@ -125,6 +135,7 @@ top-picture:
 	$(call layout_picture,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/txdfe_top_place.png)
 
 top: top-place-check
+	$(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
 
 # ============================================================================
 # CI
@@ -141,9 +152,11 @@ CI_FLOW := VARIANT=ci GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
 
 # After placement the checks run side by side, two cores each.
 ci-flow:
+	$(STAMPS) restore --variant ci
 	$(MAKE) --no-print-directory $(CI_FLOW) tile-place
 	$(MAKE) --no-print-directory $(CI_FLOW) -j 4 NUM_CORES=2 tile-place-check floorplan-check early-tile \
 		early-top top-floorplan-check
+	$(STAMPS) record --variant ci --since $(STAMP_SINCE)
 
 floorplan-check:
 	$(CHECK_FLOORPLAN) --level txdfe_tile --work $(TILE_WORK) --variant $(VARIANT)
