@@ -46,6 +46,8 @@ Closed:
 * The RTL of both levels at full size, one notch section (the count nearer 28,000 cells per tile).
 * The testbench, written from the specification: ten runs, every DAC sample of all 16 chains checked.
 * Constraints by mode and level, and the flow through placement at both levels within 47 ps of the period.
+* Rebuilds that follow the content of the flow's inputs: a restored build folder is kept in a fresh checkout when
+  every output was built from the inputs as they stand (flow/scripts/stage_stamps.py).
 
 Open:
 
@@ -55,7 +57,6 @@ Open:
 * The top's two DAC port paths at -40.9 ps: the port strips have no placement region yet, so the placer puts the DAC
   registers away from their pins. The APB slave, NCO registers and loaders also sit in the middle channel rather than in
   the west and east ends.
-* Stages of the flow are rebuilt by make on file dates, not on their inputs' content.
 * No item is in signoff/pending or tb/pending yet, because no full sign-off run has been made; the misses above are
   listed here until it is.
 
