@@ -81,7 +81,7 @@ tile's RTL, runs `signoff run --only lock,design,bench` at both levels and cover
 tile through global placement in its CI variant, holds it to the floorplan and scan targets, and runs
 `signoff run --early` on the placed tile and on the top's synthesized netlist.
 
-On a clean clone with an empty HOME, `.ci/run` passed in 21 minutes 22 seconds at commit 457a825 (8 cores for the
+On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 59 seconds at commit 76f809d (8 cores for the
 flow and 6 for signoff, side by side).
 
 Other targets: `make tile` and `make top` (each level through placement, with its layout picture), `make tile-sizing`
