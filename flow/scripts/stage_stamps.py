@@ -51,8 +51,7 @@ def load_tags(work, variant):
     return {}
 
 
-def record(repo, work, variant, since):
-    current = digest(repo, tracked_inputs(repo))
+def record(work, variant, current, since):
     tags = load_tags(work, variant)
     written = 0
     for path in outputs(work, variant):
@@ -71,24 +70,24 @@ def main():
     parser.add_argument("--since", type=float, default=0.0, help="start time of the build, for record")
     args = parser.parse_args()
     repo = Path(__file__).resolve().parents[2]
-    works = [Path(work) for work in args.work]
+    works = [Path(work) for work in args.work if Path(work).is_dir()]
+    inputs = tracked_inputs(repo)
+    current = digest(repo, inputs)
     if args.action == "record":
         for work in works:
-            if work.is_dir():
-                record(repo, work, args.variant, args.since)
+            record(work, args.variant, current, args.since)
         return 0
     # Inputs are shared by the levels, so they are dated back only when every level agrees.
-    verdicts = [(work, restore_check(repo, work, args.variant)) for work in works if work.is_dir()]
+    verdicts = [(work, restore_check(work, args.variant, current)) for work in works]
     if verdicts and all(ok for _, (ok, _) in verdicts):
-        for path in tracked_inputs(repo):
+        for path in inputs:
             os.utime(repo / path, (OLD_DATE, OLD_DATE))
     for work, (ok, message) in verdicts:
         print(f"stage_stamps: {work.name}: {message}", file=sys.stderr)
     return 0
 
 
-def restore_check(repo, work, variant):
-    current = digest(repo, tracked_inputs(repo))
+def restore_check(work, variant, current):
     tags = load_tags(work, variant)
     present = [str(path.relative_to(work)) for path in outputs(work, variant)]
     if not present:

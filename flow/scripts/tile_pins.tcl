@@ -6,23 +6,7 @@ set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 set horizontal $::env(TILE_PIN_HOR_LAYER)
 set vertical $::env(TILE_PIN_VER_LAYER)
 
-# Port names of a bus, from its lowest bit, or the scalar itself
-proc tile_bits {name} {
-    set bits {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set bterm_name [$bterm getName]
-        if {$bterm_name eq $name} {
-            return [list $name]
-        }
-        if {[regexp {^(.*)\[([0-9]+)\]$} $bterm_name -> base bit] && $base eq $name} {
-            lappend bits [list $bit $bterm_name]
-        }
-    }
-    if {![llength $bits]} {
-        error "tile_pins: no port $name"
-    }
-    return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
-}
+source [file join [file dirname [info script]] port_bits.tcl]
 
 # Spread pins evenly from one point of an edge to another, in the order given.
 # Positions are fractions of the edge, measured from its west or south end.
@@ -50,23 +34,23 @@ proc tile_spread {pins edge from to} {
 }
 
 # NORTH: one chain's samples, strobe last
-tile_spread [tile_bits sample_in] north 0.20 0.80
+tile_spread [port_bits sample_in] north 0.20 0.80
 
 # SOUTH: the DAC lane, oldest sample to the west
-tile_spread [tile_bits lane_out] south 0.06 0.94
+tile_spread [port_bits lane_out] south 0.06 0.94
 
 # WEST: clock in the middle, configuration around it, north to south
-set upper [concat [lrange [tile_bits cfg_data] 32 63] [tile_bits cfg_addr] \
-    [tile_bits cfg_swap_nco] [tile_bits cfg_swap] [tile_bits cfg_valid] [tile_bits rst_n]]
-set lower [concat [tile_bits stream_error] [tile_bits chain_index] [lrange [tile_bits cfg_data] 0 31]]
+set upper [concat [lrange [port_bits cfg_data] 32 63] [port_bits cfg_addr] \
+    [port_bits cfg_swap_nco] [port_bits cfg_swap] [port_bits cfg_valid] [port_bits rst_n]]
+set lower [concat [port_bits stream_error] [port_bits chain_index] [lrange [port_bits cfg_data] 0 31]]
 tile_spread $lower west 0.06 0.46
-tile_spread [tile_bits clk] west 0.50 0.50
+tile_spread [port_bits clk] west 0.50 0.50
 tile_spread $upper west 0.54 0.94
 
 # EAST: chain 0 in the north half, chain 1 in the south half
-tile_spread [list [lindex [tile_bits scan_out] 1] [lindex [tile_bits scan_in] 1]] east 0.20 0.30
-tile_spread [tile_bits scan_en] east 0.50 0.50
-tile_spread [list [lindex [tile_bits scan_in] 0] [lindex [tile_bits scan_out] 0]] east 0.70 0.80
+tile_spread [list [lindex [port_bits scan_out] 1] [lindex [port_bits scan_in] 1]] east 0.20 0.30
+tile_spread [port_bits scan_en] east 0.50 0.50
+tile_spread [list [lindex [port_bits scan_in] 0] [lindex [port_bits scan_out] 0]] east 0.70 0.80
 
 # Every port must have been placed above. Pins are FIXED, so that the flow's
 # own pin placer leaves them where they are.

@@ -16,23 +16,7 @@ set stream [open $::env(TILE_RESULTS)/txdfe_tile.lef]
 regexp {MACRO txdfe_tile.*?SIZE ([0-9.]+) BY} [read $stream] -> tile_width
 close $stream
 
-# Port names of a bus, from its lowest bit
-proc top_bits {name} {
-    set bits {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set bterm_name [$bterm getName]
-        if {$bterm_name eq $name} {
-            return [list $name]
-        }
-        if {[regexp {^(.*)\[([0-9]+)\]$} $bterm_name -> base bit] && $base eq $name} {
-            lappend bits [list $bit $bterm_name]
-        }
-    }
-    if {![llength $bits]} {
-        error "top_pins: no port $name"
-    }
-    return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
-}
+source [file join [file dirname [info script]] port_bits.tcl]
 
 # Spread pins evenly along an edge between two coordinates in um, in order.
 proc top_spread {pins edge from to} {
@@ -60,8 +44,8 @@ proc top_spread {pins edge from to} {
 
 # MODEM AND DAC
 # Chain 2c takes the west half of column c, chain 2c+1 the east half.
-set samples [top_bits mdm_sample]
-set lanes [top_bits dac_sample]
+set samples [port_bits mdm_sample]
+set lanes [port_bits dac_sample]
 for {set chain 0} {$chain < 16} {incr chain} {
     set left [expr {[lindex $columns [expr {$chain / 2}]] + ($chain % 2) * $tile_width / 2 + 1.0}]
     set right [expr {$left + $tile_width / 2 - 2.0}]
@@ -70,8 +54,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Each radio's packet start and puncture index enter above its loader.
-set starts [top_bits mdm_pkt_start]
-set punctures [top_bits mdm_punct_idx]
+set starts [port_bits mdm_pkt_start]
+set punctures [port_bits mdm_punct_idx]
 set west_end [lindex $columns 0]
 set east_end [expr {[lindex $columns end] + $tile_width}]
 top_spread [concat [lrange $punctures 0 6] [lindex $starts 0]] north \
@@ -80,17 +64,17 @@ top_spread [concat [lrange $punctures 7 13] [lindex $starts 1]] north \
     [expr {$east_end + 4.0}] [expr {$core_right - 4.0}]
 
 # CLOCK
-top_spread [top_bits clk] south $::env(TOP_CLOCK_X) $::env(TOP_CLOCK_X)
+top_spread [port_bits clk] south $::env(TOP_CLOCK_X) $::env(TOP_CLOCK_X)
 
 # WEST: APB requests above SRAM 0, its clock, resets and responses below
-top_spread [concat [top_bits apb_psel] [top_bits apb_penable] [top_bits apb_pwrite] \
-    [top_bits apb_paddr] [top_bits apb_pwdata]] west [expr {$sram_top + 2.0}] [expr {$core_top - 2.0}]
-top_spread [concat [top_bits apb_prdata] [top_bits apb_pslverr] [top_bits apb_pready] \
-    [top_bits rst_n] [top_bits presetn] [top_bits pclk]] west [expr {$core_bottom + 2.0}] [expr {$sram_bottom - 2.0}]
+top_spread [concat [port_bits apb_psel] [port_bits apb_penable] [port_bits apb_pwrite] \
+    [port_bits apb_paddr] [port_bits apb_pwdata]] west [expr {$sram_top + 2.0}] [expr {$core_top - 2.0}]
+top_spread [concat [port_bits apb_prdata] [port_bits apb_pslverr] [port_bits apb_pready] \
+    [port_bits rst_n] [port_bits presetn] [port_bits pclk]] west [expr {$core_bottom + 2.0}] [expr {$sram_bottom - 2.0}]
 
 # EAST: test, clear of SRAM 1
-top_spread [concat [top_bits scan_in] [top_bits scan_en]] east [expr {$sram_top + 2.0}] [expr {$core_top - 2.0}]
-top_spread [concat [top_bits scan_mode] [top_bits scan_out]] east [expr {$core_bottom + 2.0}] [expr {$sram_bottom - 2.0}]
+top_spread [concat [port_bits scan_in] [port_bits scan_en]] east [expr {$sram_top + 2.0}] [expr {$core_top - 2.0}]
+top_spread [concat [port_bits scan_mode] [port_bits scan_out]] east [expr {$core_bottom + 2.0}] [expr {$sram_bottom - 2.0}]
 
 # Every port must have been placed above. Pins are FIXED, so that the flow's
 # own pin placer leaves them where they are.
