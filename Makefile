@@ -24,6 +24,9 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 
 .PHONY: all tile top ci-flow clean-flow
 
+# Both levels to GDS, and the hand-off views of each.
+all: views
+
 # Picture of a placed database: layout_picture ODB PNG
 define layout_picture
 	openroad -python -no_splash -exit flow/scripts/place_picture.py $(1) $(2) 1600
@@ -40,7 +43,7 @@ TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(TIL
 	FLOW_VARIANT=$(VARIANT) TILE_FLOORPLAN_MK=$(TILE_FLOORPLAN_MK)
 
 .PHONY: tile-synth tile-size tile-floorplan tile-place tile-place-check tile-cts tile-route \
-	tile-final tile-abstract tile-picture
+	tile-final tile-abstract tile-picture tile-final-picture
 
 tile-synth:
 	$(TILE) synth
@@ -71,23 +74,37 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE) route
 
+# The last violations are fixed by an ECO on the routed tile, with its routed
+# parasitics, and the final views are written again from it.
 tile-final: tile-route
 	$(TILE) finish
+	$(MAKE) --no-print-directory $(TILE_RESULTS)/7_eco.done
 
-# The top's views of the tile, from the placed database until the tile is
-# routed. One corner per session.
-TILE_ABSTRACT_SOURCE ?= 3_place
+$(TILE_RESULTS)/7_eco.done: $(TILE_RESULTS)/5_route.odb flow/scripts/eco.tcl
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TILE) do-6_report do-gds
+	touch $@
+
+# The top's views of the tile, one corner per session, from the finished tile.
+# CI takes them from the placed tile (TILE_ABSTRACT_SOURCE = 3_place). The slow
+# session also writes the tile's mean clock insertion, which the top's tree
+# matches at its own registers.
+TILE_ABSTRACT_SOURCE ?= 6_final
+TILE_ABSTRACT_STAGE := $(if $(filter 3_place,$(TILE_ABSTRACT_SOURCE)),tile-place,tile-final)
 TILE_VIEWS := $(foreach corner,slow typ fast,$(TILE_RESULTS)/txdfe_tile_$(corner).lib)
 
-$(TILE_RESULTS)/txdfe_tile_%.lib: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb flow/scripts/tile_abstract.tcl
-	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* \
+$(TILE_RESULTS)/txdfe_tile_%.lib: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb flow/scripts/abstract.tcl
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* \
 		ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$*
 
-tile-abstract: tile-place
+tile-abstract: $(TILE_ABSTRACT_STAGE)
 	$(MAKE) --no-print-directory $(TILE_VIEWS)
 
 tile-picture:
 	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_WORK)/txdfe_tile_place.png)
+
+tile-final-picture:
+	$(call layout_picture,$(TILE_RESULTS)/6_final.odb,$(TILE_WORK)/txdfe_tile_final.png)
 
 tile: tile-place-check
 	$(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
@@ -102,7 +119,8 @@ TOP_FLOORPLAN_MK := $(TOP_WORK)/floorplan_$(VARIANT).mk
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_top/config.mk WORK_HOME=$(TOP_WORK) \
 	FLOW_VARIANT=$(VARIANT) TOP_FLOORPLAN_MK=$(TOP_FLOORPLAN_MK) TILE_RESULTS=$(TILE_RESULTS)
 
-.PHONY: top-synth top-size top-floorplan top-floorplan-check top-place top-place-check top-picture
+.PHONY: top-synth top-size top-floorplan top-floorplan-check top-place top-place-check top-picture top-cts top-route top-final \
+	top-final-picture bump-sources
 
 top-synth: tile-abstract
 	$(TOP) synth
@@ -134,8 +152,51 @@ top-place-check: top-place
 top-picture:
 	$(call layout_picture,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/txdfe_top_place.png)
 
+top-cts: top-place
+	$(TOP) cts
+
+top-route: top-cts
+	$(TOP) route
+
+top-final: top-route
+	$(TOP) finish
+
+top-final-picture:
+	$(call layout_picture,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/txdfe_top_final.png)
+
+# The IR analysis's feed points, on the M9 straps under the bumps (committed).
+bump-sources: top-floorplan
+	openroad -python -no_splash -exit scripts/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb \
+		signoff/txdfe_top.power.toml
+
 top: top-place-check
 	$(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
+
+# ============================================================================
+# HAND-OFF VIEWS
+# ============================================================================
+
+VIEWS := $(BUILD)/views
+TOP_LIBS := $(foreach corner,slow typ fast,$(TOP_RESULTS)/txdfe_top_$(corner).lib)
+
+$(TOP_RESULTS)/txdfe_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/scripts/abstract.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* \
+		ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$*
+
+.PHONY: views
+views: tile-abstract top-final
+	$(MAKE) --no-print-directory $(TOP_LIBS)
+	for level in txdfe_tile txdfe_top; do \
+		results=$(BUILD)/$$level/results/asap7/$$level/$(VARIANT); \
+		mkdir -p $(VIEWS)/$$level; \
+		cp $$results/6_final.gds $(VIEWS)/$$level/$$level.gds; \
+		cp $$results/$$level.lef $(VIEWS)/$$level/; \
+		for corner in slow typ fast; do cp $$results/$${level}_$$corner.lib $(VIEWS)/$$level/; done; \
+		cp $$results/6_final.v $(VIEWS)/$$level/$$level.v; \
+		cp $$results/6_final.spef $(VIEWS)/$$level/$$level.spef; \
+		cp $$results/6_final.sdc $(VIEWS)/$$level/$$level.sdc; \
+	done
+	ls -l $(VIEWS)/*
 
 # ============================================================================
 # CI
@@ -146,7 +207,7 @@ top: top-place-check
 # floorplan and scan targets. The top is synthesised on the tile's views from that
 # placement and floorplanned, and held to the same checks as far as a floorplan
 # goes, and its constraints to sign-off's on the synthesised netlist.
-CI_FLOW := VARIANT=ci GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
+CI_FLOW := VARIANT=ci GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1 TILE_ABSTRACT_SOURCE=3_place
 
 .PHONY: ci-flow floorplan-check floorplan-check-fails early-tile early-top
 
@@ -177,4 +238,4 @@ early-top: top-synth
 clean-flow:
 	rm -rf $(BUILD)/txdfe_tile $(BUILD)/txdfe_top
 
-include mk/verify.mk mk/sizing.mk
+include mk/verify.mk mk/sizing.mk mk/signoff.mk mk/scan_checks.mk

@@ -37,9 +37,9 @@ tile-vectors: $(VERIFY)/tile_vectors/Vtile_vectors_tb
 
 SIGNOFF_CORES ?= 6
 
-# Lock, design, bench and goals at the top, with the mutants once the bench passes.
+# Lock, design, bench, coverage and goals at the top, with the mutants.
 signoff-top-function:
-	signoff run signoff/txdfe_top.toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_CORES) \
+	signoff run signoff/txdfe_top.toml --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_CORES) \
 		--out $(VERIFY)/signoff_top
 
 # The tile is tested where it stands, in the top's bench.

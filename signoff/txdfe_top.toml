@@ -1,4 +1,4 @@
-include = "signoff/txdfe_top.limits.toml"
+include = ["signoff/txdfe_top.limits.toml", "signoff/txdfe_top.power.toml"]
 design = "design.json"
 
 [vars]

@@ -52,7 +52,11 @@ if {!$scan_en_free} {
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_mode]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without drivers, because write_timing_model would
+# count the driver into every arc.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -54,6 +54,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export SCAN_CHAINS = 2
 
 # CLOCK TREE
+# Clock buffers in SLVT, up to BUFx12f: the tile has 230 ps from its clock pin
+# to its flops (the plan's clock-tree budget), and RVT buffers of the stock tree
+# gave 441 ps on the first routed trial.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

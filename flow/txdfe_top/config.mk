@@ -38,6 +38,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_RESULTS)/txdfe_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_RESULTS)/txdfe_tile_fast.lib
 
+# The typical corner serves only the top's own timing view.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_RESULTS)/txdfe_tile_typ.lib
+
 # FLOORPLAN
 # Outline, tiles and SRAMs follow from the tile's size (top_floorplan.tcl),
 # written before floorplan to TOP_FLOORPLAN_MK.
@@ -59,7 +62,18 @@ export SCAN_CHAINS = 18
 export SCAN_SYNC_FIRST = sync[./]stage1
 
 # CLOCK TREE
+# A hand-placed trunk and two H-trees in the middle channel, one for the tile
+# clock pins and one for the top's registers; the builder then makes only the
+# branches. The register branches are delayed to the tile flops' mean arrival,
+# which the tile's own run writes beside its views.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+export TILE_CLOCK_INSERTION_PS = $(firstword $(shell cat $(TILE_RESULTS)/txdfe_tile_clock.txt 2>/dev/null))
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

@@ -1,0 +1,82 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+# CONSTRAINTS AND PARASITICS
+# The flow's SDC again, with port budgets from the built tree, and the routed
+# parasitics at both corners. One set of extraction rules serves both.
+set ::clock_tree_built 1
+read_sdc $::env(TXDFE_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_wire_rc -clock -layer M5
+
+proc eco_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+
+proc eco_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_report "before"
+set before [eco_state]
+
+# REPAIR
+# Slew and capacitance first, with margin, since the fast corner's Liberty
+# limits are the tighter ones. Then setup and hold with the flow's margins.
+remove_fillers
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every net on a new, moved or resized cell loses its wires and is routed anew.
+set after [eco_state]
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 30 -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+eco_report "after, global-route parasitics"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
