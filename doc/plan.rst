@@ -461,7 +461,9 @@ The bumps sit on a 50 um grid centred on the die, in five rows (y = 16.1, 66.1, 
 columns (x = 18.4 + 50k um, k = 0 to 18). VDD takes the sites whose row and column numbers add up to an even number and
 VSS the others, so each rail has a bump every 70.7 um on the diagonals and no point of the die lies more than 50 um from
 one. The top's IR analysis feeds each rail at its bump sites, on the M9 straps under each bump's 16 um pad, rather than
-over every strap.
+over every strap. The M9 straps therefore come in pairs 4 um either side of each bump column and halfway between
+columns (a VSS strap at x - 4 um and a VDD strap at x + 4 um, 25 um apart per rail), so every pad covers a strap of its
+own rail. The feed points are generated from the floorplan database.
 
 Test
 ----
@@ -487,6 +489,13 @@ Sizing
 with two sections and keep the value nearer 28,000 cells per tile. The first synthesis gave 39,057 cells with one
 section and 53,523 with two (run notch-sizing), so the tile has one section and a latency of 14 to 17 cycles.
 
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass to GDS on. The tile's RTL is unchanged since the DAC strip lost its reset,
+and the top's since the same change. After the freeze an RTL change needs a reason from a report, a review finding or
+a failing test, and the run record that gives the reason. The outline stays at 936.8 x 232.2 um with 99.09 um tiles.
+
 Verification
 ------------
 
@@ -494,3 +503,11 @@ The Python reference model follows this plan bit for bit. The self-checking test
 every DAC sample of every chain. Its sustained workload prints ``FIGURE chain_output_msps`` (the lowest checked output
 rate of any chain), ``FIGURE latency_cycles`` (the longest strobe-to-DAC latency seen) and
 ``FIGURE latency_spread_cycles`` (the largest difference between chains for the same strobe timing).
+
+Sign-off is the ``signoff`` command at each level, the tile first. Our own checks cover what it does not measure:
+
+* a scan shift simulation through every chain of both levels, with the tile's netlist in every copy at the top,
+* a four-state simulation in Icarus of the gate-level top, in which no control output is unknown after reset,
+* flat timing across both levels, with each tile copy's parasitics, at the slow and fast corners,
+* insertion delay and skew from the ``clk`` pin to every flop over both levels,
+* the Vt mix and TT leakage, and the utilization of each level.

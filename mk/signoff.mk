@@ -7,9 +7,10 @@
 # top's run reads the tile's (check levels), so the tile goes first, and a
 # failing level does not stop the rest. The target fails unless every level
 # says SIGNOFF PASS and every own check passes.
-SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
-.PHONY: signoff signoff-tile signoff-top signoff-verdicts
+.PHONY: signoff signoff-tile signoff-top signoff-verdicts own-checks
 
 signoff-tile: tile-abstract
 	mkdir -p $(SIGNOFF_LOGS)
@@ -25,6 +26,13 @@ signoff-verdicts:
 	for level in txdfe_tile txdfe_top; do \
 		tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q '^SIGNOFF PASS' || { echo "$$level: not signed off"; exit 1; }; \
 	done
+
+# Scan shift and four-state reset simulations on the final databases; flat
+# timing, insertion delay, Vt mix, leakage and utilization on what the sign-off
+# runs wrote; and each check once on its bad input.
+own-checks:
+	$(MAKE) --no-print-directory -k scan-checks sta-checks sta-checks-fails \
+		STA_TILE_SIGNOFF=$(SIGNOFF_OUT)/txdfe_tile STA_TOP_SIGNOFF=$(SIGNOFF_OUT)/txdfe_top
 
 signoff: views
 	-$(MAKE) --no-print-directory signoff-tile

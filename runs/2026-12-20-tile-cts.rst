@@ -30,8 +30,9 @@ SLVT buffers. We measured the insertion delay at SS with OCV, from the ``clk`` p
      - 275.0
      - 314.8
 
-The wire model and the SLVT buffers took 140 ps off the stock tree, but bigger buffers and faster clock gates gave
-nothing more, because the latency is set by the structure and not by the cells. The worst path in CTS 1 runs through
+These are placement estimates, with the platform's clock wire resistance in the insertion figures. The wire model and
+the SLVT buffers took 140 ps off the stock tree, but bigger buffers and faster clock gates gave nothing more, because
+the latency is set by the structure and not by the cells. The worst path in CTS 1 runs through
 nine stages:
 
 .. code-block:: text
@@ -45,9 +46,12 @@ nine stages:
 
 Of the tile's 4,209 flops, 2,803 sit behind its 21 clock gates, and one gate (``u_interp.sum_gclk``) drives 1,260
 of them. The builder balances every gated branch against the deepest one by putting delay buffers ahead of the smaller
-gates, so all flops arrive near the large gate's latency. The tile therefore misses its 230 ps share of the clock
-budget by about 65 ps, while its spread (42 ps) is near the 40 ps share. The specification's limit is 590 ps over both
-levels, so we moved the split in the plan to 300 ps in the tile and 260 ps at the top, with the 30 ps margin kept.
+gates, so all flops arrive near the large gate's latency. On these estimates the tile missed its 230 ps share of the
+clock budget by about 65 ps.
+
+The routed tile of CTS 1 (run tile-route-1) measures less, from its extracted parasitics at SS with OCV and without a
+driver at the clock pin, as the top sees it: a mean of 237.4 ps, 216.1 to 255.4 ps over the 4,209 flops, so the
+slowest flop is 25 ps over the tile's share and the spread (39 ps) is within its 40 ps. We kept CTS 1.
 
 Cloning the large clock gates by location, so that no gate drives more than about 150 flops, would shorten the deepest
 gated branch by one level. It was not run.

@@ -11,3 +11,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-20-ci-flow-2,2026-12-20,txdfe_tile,3_place,-109.7,,1.9,,,,,cf0e346,ci variant; 16 min on 4 cores; all checks pass incl. top floorplan
 2026-12-20-tile-route-trial,2026-12-20,txdfe_tile,5_route,40.0,0.0,-23.6,0,0,,,rtl 17:05 uncommitted,trial of stock CTS and routing; clock insertion 441 ps against 230 ps budget
 2026-12-20-top-place-regions,2026-12-20,txdfe_top,3_4_place_resized,,,,,,,,cf0e346,regions over the end blocks: DPL-0036 on 366 cells outside the groups; dropped
+2026-12-20-tile-cts-1,2026-12-20,txdfe_tile,4_cts,17.8,0.0,38.6,,,,,cf0e346,SLVT BUFx4-12f tree with M5 wire model; insertion 298 ps mean at placement estimate; kept
+2026-12-20-tile-cts-2,2026-12-20,txdfe_tile,4_cts,11.4,0.0,37.0,,,,,cf0e346,BUFx12f-24 SLVT and ICGx4 SLVT; insertion 296 ps mean; no gain; dropped
+2026-12-21-tile-route-1,2026-12-21,txdfe_tile,6_final,,,,0,0,5693,,cf0e346,routed in 58 min on 8 cores; signoff txdfe_tile-1 fails slack -9.8 ps and 15 FF slew pins
+2026-12-21-top-place-4,2026-12-21,txdfe_top,3_place,-10.9,-23.6,-0.7,,,,,cf0e346,tile views from tile-route-1; ideal clocks
+2026-12-21-top-cts-1,2026-12-21,txdfe_top,4_cts,3.7,0.0,14.5,,,,,cf0e346,hand-placed trunk and H-trees; tile pins 332 ps; registers balanced to 570 ps within 8 ps
+2026-12-21-top-route-1,2026-12-21,txdfe_top,5_1_grt,,,,5,,,,cf0e346,GRT-0116 after repair_design: 5 gcells overflow 1 in the middle channel; derating 25%

@@ -33,11 +33,13 @@ set before [eco_state]
 
 # REPAIR
 # Slew and capacitance first, with margin, since the fast corner's Liberty
-# limits are the tighter ones. Then setup and hold with the flow's margins.
+# limits are the tighter ones. Then setup. Hold is repaired only where it
+# misses, because the flow's margin would add hundreds of buffers to a routed
+# block that meets hold.
 remove_fillers
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 
@@ -74,9 +76,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 30
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-eco_report "after, global-route parasitics"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -139,6 +139,14 @@ if {$mode eq "func" && $stitched} {
     set_false_path -setup -to [get_ports scan_out*]
 }
 
+if {$mode eq "func" && $stitched && !$scan_en_free} {
+    # In func scan_en holds every flop on its D input, so nothing from scan_in
+    # reaches a register (equivalence with the RTL is proved at scan_en = 0).
+    # The inputs cross the die from the east edge to each chain's first flop,
+    # and their setup belongs to shift.
+    set_false_path -setup -from [get_ports scan_in*]
+}
+
 if {$scan_en_free} {
     # The flow's own reading times scan_en and the scan inputs as data at the
     # func period, only to get hold repair on the shift paths. Their setup

@@ -7,33 +7,35 @@ interface three 14-bit complex samples every cycle (3.2 GS/s per chain). It is b
 (937.5 ps) in two levels: `txdfe_tile`, hardened once and placed 16 times, and `txdfe_top` with the port register
 strips, the APB slave, the NCO registers and two coefficient loaders with their SRAMs.
 
-![Placed top level, run top-place-3](runs/2026-12-20-top-place-3.png)
+![Routed tile, run tile-route-1 after its ECO](runs/2026-12-21-tile-route-routing.png)
 
-The design is not signed off. It has been taken through placement at both levels; clock trees, routing, GDS and the
-full sign-off run are the next work.
+The design is not signed off. Both levels have clock trees and the tile is routed to GDS with its views written for
+the top; the top is routed on the tile's views. The RTL is frozen (see below). The figures below name the run that made
+them.
 
 ## Targets and results
 
-Figures name the run in runs/ that made them and the commit of its RTL. Timing at placement is with ideal clocks,
-placement parasitics, scan flops, clock gates, 5% OCV and 28 ps of setup uncertainty, at the slow corner (SS, 0.63 V,
-100 C) for setup and the fast corner for hold.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV, 28 ps of setup
+uncertainty, scan flops and clock gates. Routed figures are sign-off's, from extracted parasitics.
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +54.7 ps, TNS 0 (placed) | tile-place-2, 902b6d1 |
-| | | top -40.9 ps, TNS -55 ps (placed; two DAC port paths) | top-place-3, cf0e346 |
-| hold at SS and FF | >= 0 | tile +1.0 ps at FF; top +0.5 ps at FF, +16.8 ps at SS (placed, before any tree) | tile-place-2, top-place-3 |
-| output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload`, cf0e346 |
-| latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns`, cf0e346 |
-| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 18.8% SLVT, 75.6% RVT; top 8.4% SLVT, 62.2% RVT (placed) | tile-place-2, top-place-3 |
-| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | not built yet | |
-| static IR drop | <= 3% (1.0% tile, 2.0% top) | not analysed yet | |
-| tile size | about 28,000 cells | 39,057 cells, 5,134 um2 (one notch section) | notch-sizing, bd01104 |
-| top's own logic | about 13,000 cells | 11,792 cells and 2 SRAMs | top-place-3, cf0e346 |
-| outline | about 4:1, tiles in two rows of eight | 936.8 x 232.2 um, 99.09 um tiles | tile-place-2, top-place-3 |
+| clock, setup at SS | 937.5 ps, WNS >= 0 | tile TILE_SETUP | TILE_RUN |
+| | | top TOP_SETUP | TOP_RUN |
+| hold at SS and FF | >= 0 | tile TILE_HOLD | TILE_RUN |
+| output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in TILE_RUN |
+| latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` |
+| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile TILE_VT; top 8.4% SLVT, 62.3% RVT (placed) | TILE_VT_RUN, top-place-4 |
+| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 592.6 ps, skew 74.8 ps (routed tile, top after its tree, estimates) | clock-insertion on top-cts-1 |
+| tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.0 to 249.6 ps, skew 38.5 ps | clock-tile on TILE_RUN |
+| top's share of the tree | 330 ps, 20 ps between tiles | 313.7 ps, 1.9 ps between tiles (estimates) | clock-insertion on top-cts-1 |
+| static IR drop | <= 3% (1.0% tile, 2.0% top) | tile TILE_IR; top not analysed yet | TILE_RUN |
+| tile size | about 28,000 cells | 40,316 cells with the tree, 5,656 um2 of cells, 60.2% utilization | TILE_RUN |
+| top's own logic | about 13,000 cells | 16,299 cells placed (with buffers and scan), 2 SRAMs | top-place-4 |
+| outline | about 4:1, tiles in two rows of eight | 936.8 x 232.2 um, 99.09 um tiles | top-place-4 |
 
-Function figures come from `signoff run signoff/txdfe_top.toml --only lock,design,bench` at cf0e346 (all ten bench runs
-pass). Coverage at dde2981: 100% of lines and 98.6% of branches. Mutants at dde2981: 30 of 30 and 20 of 20 caught.
+Coverage and mutants come from the same sign-off runs: COVERAGE. Function figures come from the top's bench, which
+all ten runs pass.
 
 ## What is closed and what is open
 
@@ -43,22 +45,37 @@ Closed:
   interface (doc/interface.rst) and the review table (doc/design_review.rst).
 * The interpolator's taps, fitted to the IEEE Std 802.11be 320 MHz mask with 6.7 dB of margin, and the bit-accurate
   reference model with its own checks and golden vectors, which the tile's RTL matches on every lane digit.
-* The RTL of both levels at full size, one notch section (the count nearer 28,000 cells per tile).
+* The RTL of both levels at full size, one notch section, frozen.
 * The testbench, written from the specification: ten runs, every DAC sample of all 16 chains checked.
-* Constraints by mode and level, and the flow through placement at both levels within 47 ps of the period.
-* Rebuilds that follow the content of the flow's inputs: a restored build folder is kept in a fresh checkout when
-  every output was built from the inputs as they stand (flow/scripts/stage_stamps.py).
+* The tile from RTL to GDS: clock tree, routing, an ECO stage on the routed database, and its LEF and Liberty views
+  at SS, TT and FF, each written in a session of one corner.
+* The top's hand-placed clock tree (trunk, tile H-tree and register H-tree, balanced to the tile flops' mean).
+* Our own checks: scan shift simulation of every chain, the four-state reset check in Icarus, flat timing, insertion
+  delay and skew, Vt mix and leakage, and utilization, each shown failing on a bad input.
 
-Open:
+Open (signoff/pending lists each miss with its figure):
 
-* Clock trees, routing, GDS, the tile views from a routed tile and the full `signoff run` at both levels. A trial on
-  an earlier tile (run tile-route-trial, not a run of record) routed with no overflow and no DRC marker, but its stock
-  clock tree reached 441 ps of insertion against the tile's budget of 230 ps.
-* The top's two DAC port paths at -40.9 ps: the port strips have no placement region yet, so the placer puts the DAC
-  registers away from their pins. The APB slave, NCO registers and loaders also sit in the middle channel rather than in
-  the west and east ends.
-* No item is in signoff/pending or tb/pending yet, because no full sign-off run has been made; the misses above are
-  listed here until it is.
+* The top's sign-off run. The top was routed on the tile's views with 18% global-route derating and without the
+  flow's repair after global routing, because that repair stalled on one scan hold path
+  (``g_radio[0].u_loader.nco_pending`` SI at -31.5 ps) while adding buffers. TOP_STATE
+* Clock insertion over both levels: 592.6 ps against 590 ps on estimates (run clock-insertion on top-cts-1), with the
+  tile's tree up to 249.6 ps against its 230 ps share. The port strips sit 45.5 ps and the loaders 28.3 ps from the
+  tile flops' mean against 30 ps.
+* Flat timing of the top after its tree misses setup by up to 66.6 ps on paths from the top's reset register
+  (``u_reset.tile_rst_n``) and the configuration pipeline to the east tiles, which cross most of the die in one
+  cycle. The RTL change this calls for is a reset and configuration register stage per column (after the freeze, with
+  this reason).
+* The tile's configuration port carries bits 63 to 48, which the tile never reads; sign-off lists them under
+  ``[[allow]]``.
+* The top's IR analysis with the bump feed points and the tile's own power; the top's LEF and Liberty views.
+* Leakage recovery to the Vt mix on the closed databases has not been run.
+* The APB slave, NCO registers and loaders sit in the middle channel rather than in the west and east ends.
+
+## RTL freeze
+
+The RTL is frozen at commit FREEZE_COMMIT. Its last change is commit cf0e346 (the DAC strip without a reset). From now
+on an RTL change needs a reason from a report, a review finding or a failing test, given in a run record. The first such
+candidate is listed under Open: the tile's configuration port could be narrowed to the 48 bits that it reads.
 
 ## Tools
 
@@ -66,7 +83,8 @@ The project needs these installed tools, used where they lie:
 
 * `signoff` (1.6d), the project's sign-off command. Only its verdict SIGNOFF PASS counts as signed off.
 * OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA and Yosys with its slang front end.
-* Verilator 5 for the testbench and the vector replay.
+* Verilator 5 for the testbench, the vector replay and the scan shift simulation, and Icarus Verilog for the
+  four-state reset check.
 * Python 3 with NumPy for the reference model and the filter generator.
 
 ## Test command
@@ -77,15 +95,22 @@ make ci
 
 `make ci` is what continuous integration runs (`.ci/run` installs the packages first). It runs the model's own
 checks and the filter's mask check (and shows both failing on a bad input), replays the model's golden vectors on the
-tile's RTL, runs `signoff run --only lock,design,bench` at both levels and coverage and mutants at the top, takes the
+tile's RTL, runs `signoff run --only lock,design,bench` at both levels and coverage, mutants and goals at the top, takes the
 tile through global placement in its CI variant, holds it to the floorplan and scan targets, and runs
 `signoff run --early` on the placed tile and on the top's synthesized netlist.
 
-On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 59 seconds at commit 76f809d (8 cores for the
-flow and 6 for signoff, side by side).
+On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 13 seconds at commit d617781, the first with
+coverage in CI (8 cores for the flow and 6 for signoff, side by side).
 
-Other targets: `make tile` and `make top` (each level through placement, with its layout picture), `make tile-sizing`
-(the notch section count), `make model-check`, `make tile-vectors`.
+Other targets:
+
+* `make` builds both levels to GDS and collects the hand-off views of each level in build/views: GDS, LEF, Liberty
+  at SS, TT and FF, netlist, SPEF and SDC.
+* `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then on the top, in
+  every mode and corner, then our own checks (`make own-checks`), and fails unless both levels say SIGNOFF PASS and
+  every check passes. It takes several hours on 8 cores. `make -k` shows every result.
+* `make tile` and `make top` (each level through placement), `make tile-sizing` (the notch section count),
+  `make model-check`, `make tile-vectors`, `make scan-checks`, `make sta-checks`.
 
 ## Documents
 
