@@ -158,8 +158,15 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
+# As at the tile, the last violations are fixed by an ECO on the routed top.
 top-final: top-route
 	$(TOP) finish
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco.done
+
+$(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb flow/scripts/eco.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TOP) do-6_report do-gds
+	touch $@
 
 top-final-picture:
 	$(call layout_picture,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/txdfe_top_final.png)

@@ -46,10 +46,24 @@ the database, so we dropped the hold margin from the ECO. The second attempt:
    eco: 76 nets to route again
    [INFO DRT-0199]   Number of violations = 547, 156, 155, 0.
 
-Four buffers on the slow nets fixed both the slew and the setup miss. The ECO's detailed routing still takes about
-30 minutes on 6 cores, because every iteration checks the whole tile.
+Four buffers on the slow nets fixed both the slew and the setup miss. The second sign-off run (txdfe_tile-2) then
+failed LVS on exactly the four new nets:
+
+.. code-block:: text
+
+   FAIL  lvs   fail opens: 4 of 39963 nets open: net5154 (_53006_/B on M1 at 20.897 63.566 um does not reach
+               _50254_/B), net5153, net5152, net5155
+
+The script had started the incremental global route after the repair, so the router never saw the split nets: the
+loads kept the old net's wires and the new nets got none, and the detailed router's clean report did not show it. The
+third attempt starts the incremental global route before any edit, from the tile's unrepaired database and its own
+final report. The ECO's detailed routing takes about 30 minutes on 6 cores, because every iteration checks the whole
+tile.
 
 The pictures are the flow's own, of the final tile after the ECO: routing (2026-12-21-tile-route-routing.png), the
 global-route congestion map (2026-12-21-tile-route-congestion.png) and the worst path
 (2026-12-21-tile-route-worst_path.png). The congestion is highest over the interpolator's partial sums along the south
 edge, where the DAC lane leaves the tile, and stays below overflow everywhere.
+
+The third attempt inserted the same four buffers, rerouted the same 76 nets to no violation (547 is not repeated: 649,
+159, 156, 0 by iteration), and ``signoff run --only lvs`` on its GDS passes. Its full sign-off run is txdfe_tile-3.

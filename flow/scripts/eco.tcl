@@ -32,14 +32,17 @@ eco_report "before"
 set before [eco_state]
 
 # REPAIR
-# Slew and capacitance first, with margin, since the fast corner's Liberty
-# limits are the tighter ones. Then setup. Hold is repaired only where it
-# misses, because the flow's margin would add hundreds of buffers to a routed
-# block that meets hold.
+# The incremental global route starts before any edit, so that it routes the
+# nets that repair creates. Slew and capacitance come first, with margin, since
+# the fast corner's Liberty limits are the tighter ones, then setup. Hold is
+# repaired only where it misses, because the flow's margin would add hundreds
+# of buffers to a routed block that meets hold.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
 remove_fillers
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -max_iterations 200
 detailed_placement
 check_placement -verbose
 
@@ -61,8 +64,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

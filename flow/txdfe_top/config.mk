@@ -75,5 +75,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# ROUTING
+# The flow's repair after global routing stalled on one scan hold path at
+# -31.5 ps while adding buffers without end, so the top is routed as the tree
+# step left it and repaired by ECO on the routed database.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

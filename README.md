@@ -9,9 +9,9 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 ![Routed tile, run tile-route-1 after its ECO](runs/2026-12-21-tile-route-routing.png)
 
-The design is not signed off. Both levels have clock trees and the tile is routed to GDS with its views written for
-the top; the top is routed on the tile's views. The RTL is frozen (see below). The figures below name the run that made
-them.
+The design is not signed off. Both levels have clock trees, the tile is routed to GDS with its views written for the
+top, and the top is globally routed on those views with its detailed routing under way. The RTL is frozen (see below).
+The figures below name the run that made them.
 
 ## Targets and results
 
@@ -20,21 +20,22 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937.5 ps, WNS >= 0 | tile TILE_SETUP | TILE_RUN |
-| | | top TOP_SETUP | TOP_RUN |
-| hold at SS and FF | >= 0 | tile TILE_HOLD | TILE_RUN |
-| output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in TILE_RUN |
+| clock, setup at SS | 937.5 ps, WNS >= 0 | tile -9.8 ps, 3 endpoints (routed, before its ECO; the ECO's timing shows no miss) | txdfe_tile-1 |
+| | | top +3.7 ps after its tree (placement estimates); not yet signed off | top-cts-1 |
+| hold at SS and FF | >= 0 | tile +10.1 ps (routed) | txdfe_tile-1 |
+| output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in txdfe_tile-1 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` |
-| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile TILE_VT; top 8.4% SLVT, 62.3% RVT (placed) | TILE_VT_RUN, top-place-4 |
+| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (routed); top 8.4% SLVT, 62.3% RVT (placed) | vt-leakage on txdfe_tile-1, top-place-4 |
 | insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 592.6 ps, skew 74.8 ps (routed tile, top after its tree, estimates) | clock-insertion on top-cts-1 |
-| tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.0 to 249.6 ps, skew 38.5 ps | clock-tile on TILE_RUN |
+| tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.0 to 249.6 ps, skew 38.5 ps | clock-tile on txdfe_tile-1 |
 | top's share of the tree | 330 ps, 20 ps between tiles | 313.7 ps, 1.9 ps between tiles (estimates) | clock-insertion on top-cts-1 |
-| static IR drop | <= 3% (1.0% tile, 2.0% top) | tile TILE_IR; top not analysed yet | TILE_RUN |
-| tile size | about 28,000 cells | 40,316 cells with the tree, 5,656 um2 of cells, 60.2% utilization | TILE_RUN |
+| static IR drop | <= 3% (1.0% tile, 2.0% top) | tile passes its 1.0% (fed over its M5 pins); top not analysed yet | txdfe_tile-1 |
+| tile size | about 28,000 cells | 40,316 cells with the tree, 5,656 um2 of cells, 60.2% utilization | txdfe_tile-1 |
 | top's own logic | about 13,000 cells | 16,299 cells placed (with buffers and scan), 2 SRAMs | top-place-4 |
 | outline | about 4:1, tiles in two rows of eight | 936.8 x 232.2 um, 99.09 um tiles | top-place-4 |
 
-Coverage and mutants come from the same sign-off runs: COVERAGE. Function figures come from the top's bench, which
+Coverage and mutants come from the tile's full run txdfe_tile-1: 100% of lines and 98.6% of branches, and the
+mutants check passed (one survivor in the stream's age compare). Function figures come from the top's bench, which
 all ten runs pass.
 
 ## What is closed and what is open
@@ -57,7 +58,8 @@ Open (signoff/pending lists each miss with its figure):
 
 * The top's sign-off run. The top was routed on the tile's views with 18% global-route derating and without the
   flow's repair after global routing, because that repair stalled on one scan hold path
-  (``g_radio[0].u_loader.nco_pending`` SI at -31.5 ps) while adding buffers. TOP_STATE
+  (``g_radio[0].u_loader.nco_pending`` SI at -31.5 ps) while adding buffers. Its detailed routing was still running at this
+  commit.
 * Clock insertion over both levels: 592.6 ps against 590 ps on estimates (run clock-insertion on top-cts-1), with the
   tile's tree up to 249.6 ps against its 230 ps share. The port strips sit 45.5 ps and the loaders 28.3 ps from the
   tile flops' mean against 30 ps.
@@ -73,9 +75,10 @@ Open (signoff/pending lists each miss with its figure):
 
 ## RTL freeze
 
-The RTL is frozen at commit FREEZE_COMMIT. Its last change is commit cf0e346 (the DAC strip without a reset). From now
-on an RTL change needs a reason from a report, a review finding or a failing test, given in a run record. The first such
-candidate is listed under Open: the tile's configuration port could be narrowed to the 48 bits that it reads.
+The RTL is frozen as it stands at commit cf0e346, its last change (the DAC strip without a reset), and the freeze is
+declared with this first pass to GDS. From now on an RTL change needs a reason from a report, a review finding or a
+failing test, given in a run record. Two candidates are listed under Open: a register stage per column for the reset
+and configuration paths to the far tiles, and a tile configuration port narrowed to the 48 bits that it reads.
 
 ## Tools
 
