@@ -65,5 +65,31 @@ global-route congestion map (2026-12-21-tile-route-congestion.png) and the worst
 (2026-12-21-tile-route-worst_path.png). The congestion is highest over the interpolator's partial sums along the south
 edge, where the DAC lane leaves the tile, and stays below overflow everywhere.
 
-The third attempt inserted the same four buffers, rerouted the same 76 nets to no violation (547 is not repeated: 649,
-159, 156, 0 by iteration), and ``signoff run --only lvs`` on its GDS passes. Its full sign-off run is txdfe_tile-3.
+The third attempt inserted the same four buffers and rerouted the same 76 nets to no violation (649, 159, 156 and 0
+by iteration), and ``signoff run --only lvs`` on its GDS passes. Its full sign-off run is txdfe_tile-3.
+
+The fourth full run, txdfe_tile-4 on the third ECO, says ``SIGNOFF PASS txdfe_tile: 26 passed`` (38 minutes with 6
+jobs, figures recorded with ``--record``). Run txdfe_tile-3 had been stopped after its timing checks, which passed
+but failed on the pending rows that still listed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - txdfe_tile-1 (routed)
+     - txdfe_tile-4 (after the ECO)
+   * - setup WNS at SS
+     - -9.8 ps (3 endpoints)
+     - +6.3 ps
+   * - hold WNS
+     - +10.1 ps
+     - +10.0 ps
+   * - fast-corner slew misses
+     - 15 pins
+     - none
+   * - cells, cell area
+     - 40,316, 5,656 um2
+     - 40,320, 5,657 um2
+   * - verdict
+     - FAIL
+     - PASS

@@ -9,8 +9,8 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 ![Routed tile, run tile-route-1 after its ECO](runs/2026-12-21-tile-route-routing.png)
 
-The design is not signed off. Both levels have clock trees, the tile is routed to GDS with its views written for the
-top, and the top is globally routed on those views with its detailed routing under way. The RTL is frozen (see below).
+The design is not signed off. The tile is signed off (SIGNOFF PASS, run txdfe_tile-4) and its views are written for
+the top. The top has its clock tree and is globally routed on those views, with its detailed routing under way. The RTL is frozen (see below).
 The figures below name the run that made them.
 
 ## Targets and results
@@ -20,23 +20,38 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937.5 ps, WNS >= 0 | tile -9.8 ps, 3 endpoints (routed, before its ECO; the ECO's timing shows no miss) | txdfe_tile-1 |
+| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.3 ps (signed off) | txdfe_tile-4 |
 | | | top +3.7 ps after its tree (placement estimates); not yet signed off | top-cts-1 |
-| hold at SS and FF | >= 0 | tile +10.1 ps (routed) | txdfe_tile-1 |
-| output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in txdfe_tile-1 |
+| hold at SS and FF | >= 0 | tile +10.0 ps (signed off) | txdfe_tile-4 |
+| output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in txdfe_tile-4 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` |
-| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (routed); top 8.4% SLVT, 62.3% RVT (placed) | vt-leakage on txdfe_tile-1, top-place-4 |
+| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (signed off); top 8.4% SLVT, 62.3% RVT (placed) | vt-leakage on txdfe_tile-4, top-place-4 |
 | insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 592.6 ps, skew 74.8 ps (routed tile, top after its tree, estimates) | clock-insertion on top-cts-1 |
-| tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.0 to 249.6 ps, skew 38.5 ps | clock-tile on txdfe_tile-1 |
+| tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.2 to 249.7 ps, mean 231.9 ps, skew 38.5 ps | clock-tile on txdfe_tile-4 |
 | top's share of the tree | 330 ps, 20 ps between tiles | 313.7 ps, 1.9 ps between tiles (estimates) | clock-insertion on top-cts-1 |
-| static IR drop | <= 3% (1.0% tile, 2.0% top) | tile passes its 1.0% (fed over its M5 pins); top not analysed yet | txdfe_tile-1 |
-| tile size | about 28,000 cells | 40,316 cells with the tree, 5,656 um2 of cells, 60.2% utilization | txdfe_tile-1 |
+| static IR drop | <= 3% (1.0% tile, 2.0% top) | tile within its 1.0% (fed over its M5 pins); top not analysed yet | txdfe_tile-4 |
+| tile size | about 28,000 cells | 40,320 cells with the tree, 5,657 um2 of cells, 60.2% utilization | txdfe_tile-4 |
 | top's own logic | about 13,000 cells | 16,299 cells placed (with buffers and scan), 2 SRAMs | top-place-4 |
 | outline | about 4:1, tiles in two rows of eight | 936.8 x 232.2 um, 99.09 um tiles | top-place-4 |
 
-Coverage and mutants come from the tile's full run txdfe_tile-1: 100% of lines and 98.6% of branches, and the
-mutants check passed (one survivor in the stream's age compare). Function figures come from the top's bench, which
+The tile's full run txdfe_tile-4 says SIGNOFF PASS: 26 checks pass in both modes at every corner, among them
+equivalence, LVS, DRC, routing, IR, power (15.07 mW on the sustained workload), gate-level simulation, coverage and
+mutants. It took 38 minutes with 6 jobs, and its figures are in runs/signoff.csv. Coverage in the first full run
+(txdfe_tile-1) was 100% of lines and 98.6% of branches, with one surviving mutant (the stream's age compare). Function figures come from the top's bench, which
 all ten runs pass.
+
+Our own checks (`make own-checks`), each also shown failing on a bad input:
+
+| check | database | result |
+|---|---|---|
+| scan shift, tile | tile after its ECO (tile-eco-3) | pass: chains of 2,105 and 2,104 flops, every bit at its cycle and polarity |
+| scan shift, top | top as placed for routing (top-place-4) | pass: 18 chains of 44 to 4,541 flops through all 16 tiles, 71,261 flops |
+| four-state reset, tile | tile after its ECO | pass: `lane_out` and `stream_error` known and zero |
+| four-state reset, top | same placed top, tile netlist in every copy | XTOP |
+| flat timing | routed tile (txdfe_tile-1) in all 16 copies, top after its tree, estimates | setup -482.8 ps from `scan_in` (before the func exception for those inputs) and -66.6 ps on reset and configuration paths to the east tiles; hold +27.8 ps at SS, +8.4 ps at FF |
+| insertion and skew | same | 592.6 ps and 74.8 ps against 590 and 100 |
+| Vt mix and TT leakage | signed-off tile, placed top | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 8.4% SLVT, 62.3% RVT, 276.1 uW of which the SRAMs 257.8 uW; whole block 1.44 mW |
+| utilization | routed tile, placed top | tile 60.2%, top 4.5% of the core less macros |
 
 ## What is closed and what is open
 
@@ -48,8 +63,8 @@ Closed:
   reference model with its own checks and golden vectors, which the tile's RTL matches on every lane digit.
 * The RTL of both levels at full size, one notch section, frozen.
 * The testbench, written from the specification: ten runs, every DAC sample of all 16 chains checked.
-* The tile from RTL to GDS: clock tree, routing, an ECO stage on the routed database, and its LEF and Liberty views
-  at SS, TT and FF, each written in a session of one corner.
+* The tile from RTL to GDS and signed off: clock tree, routing, an ECO stage on the routed database, and its LEF and
+  Liberty views at SS, TT and FF, each written in a session of one corner.
 * The top's hand-placed clock tree (trunk, tile H-tree and register H-tree, balanced to the tile flops' mean).
 * Our own checks: scan shift simulation of every chain, the four-state reset check in Icarus, flat timing, insertion
   delay and skew, Vt mix and leakage, and utilization, each shown failing on a bad input.
