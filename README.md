@@ -47,7 +47,7 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | scan shift, tile | tile after its ECO (tile-eco-3) | pass: chains of 2,105 and 2,104 flops, every bit at its cycle and polarity |
 | scan shift, top | top as placed for routing (top-place-4) | pass: 18 chains of 44 to 4,541 flops through all 16 tiles, 71,261 flops |
 | four-state reset, tile | tile after its ECO | pass: `lane_out` and `stream_error` known and zero |
-| four-state reset, top | same placed top, tile netlist in every copy | XTOP |
+| four-state reset, top | same placed top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
 | flat timing | routed tile (txdfe_tile-1) in all 16 copies, top after its tree, estimates | setup -482.8 ps from `scan_in` (before the func exception for those inputs) and -66.6 ps on reset and configuration paths to the east tiles; hold +27.8 ps at SS, +8.4 ps at FF |
 | insertion and skew | same | 592.6 ps and 74.8 ps against 590 and 100 |
 | Vt mix and TT leakage | signed-off tile, placed top | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 8.4% SLVT, 62.3% RVT, 276.1 uW of which the SRAMs 257.8 uW; whole block 1.44 mW |
