@@ -10,8 +10,8 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 ![Routed tile, run tile-route-1 after its ECO](runs/2026-12-21-tile-route-routing.png)
 
 The design is not signed off. The tile is signed off (SIGNOFF PASS, run txdfe_tile-4) and its views are written for
-the top. The top has its clock tree and is globally routed on those views, with its detailed routing under way. The RTL is frozen (see below).
-The figures below name the run that made them.
+the top. The top has its clock tree and is globally routed on those views, but its detailed routing has not converged
+yet. The RTL is frozen (see below). The figures below name the run that made them.
 
 ## Targets and results
 
@@ -71,10 +71,11 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top's sign-off run. The top was routed on the tile's views with 18% global-route derating and without the
-  flow's repair after global routing, because that repair stalled on one scan hold path
-  (``g_radio[0].u_loader.nco_pending`` SI at -31.5 ps) while adding buffers. Its detailed routing was still running at this
-  commit.
+* The top's routing, GDS, views and sign-off run. The top was globally routed on the tile's views with 18% derating
+  (run top-route-2) and without the flow's repair after global routing, because that repair stalled on one scan hold
+  path (``g_radio[0].u_loader.nco_pending`` SI at -31.5 ps) while adding buffers. Its detailed routing left 12,362
+  violations after its first iteration (100 minutes on 8 cores) and had not converged in this pass. The middle channel
+  above column 2 is the crowded spot (runs/2026-12-21-top-route.rst).
 * Clock insertion over both levels: 592.6 ps against 590 ps on estimates (run clock-insertion on top-cts-1), with the
   tile's tree up to 249.6 ps against its 230 ps share. The port strips sit 45.5 ps and the loaders 28.3 ps from the
   tile flops' mean against 30 ps.
