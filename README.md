@@ -26,9 +26,9 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in txdfe_tile-4 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` |
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (signed off); top 8.4% SLVT, 62.3% RVT (placed) | vt-leakage on txdfe_tile-4, top-place-4 |
-| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 592.6 ps, skew 74.8 ps (routed tile, top after its tree, estimates) | clock-insertion on top-cts-1 |
+| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 592.6 ps, skew 74.8 ps (signed-off tile, top after global route, estimates) | clock-insertion on top-route-2 |
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.2 to 249.7 ps, mean 231.9 ps, skew 38.5 ps | clock-tile on txdfe_tile-4 |
-| top's share of the tree | 330 ps, 20 ps between tiles | 313.7 ps, 1.9 ps between tiles (estimates) | clock-insertion on top-cts-1 |
+| top's share of the tree | 330 ps, 20 ps between tiles | 313.7 ps, 1.9 ps between tiles (estimates) | clock-insertion on top-route-2 |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile within its 1.0% (fed over its M5 pins); top not analysed yet | txdfe_tile-4 |
 | tile size | about 28,000 cells | 40,320 cells with the tree, 5,657 um2 of cells, 60.2% utilization | txdfe_tile-4 |
 | top's own logic | about 13,000 cells | 16,299 cells placed (with buffers and scan), 2 SRAMs | top-place-4 |
@@ -48,8 +48,8 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | scan shift, top | top as placed for routing (top-place-4) | pass: 18 chains of 44 to 4,541 flops through all 16 tiles, 71,261 flops |
 | four-state reset, tile | tile after its ECO | pass: `lane_out` and `stream_error` known and zero |
 | four-state reset, top | same placed top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
-| flat timing | routed tile (txdfe_tile-1) in all 16 copies, top after its tree, estimates | setup -482.8 ps from `scan_in` (before the func exception for those inputs) and -66.6 ps on reset and configuration paths to the east tiles; hold +27.8 ps at SS, +8.4 ps at FF |
-| insertion and skew | same | 592.6 ps and 74.8 ps against 590 and 100 |
+| flat timing | signed-off tile (txdfe_tile-4) in all 16 copies, top after global route (top-route-2) with placement estimates | setup -66.4 ps, TNS -227.9 ps, on reset and swap paths to tiles 12 and 14; hold +27.8 ps at SS, +8.9 ps at FF |
+| insertion and skew | same | 592.6 ps and 74.8 ps against 590 and 100; tile trees up to 252.5 ps; top tree 313.7 ps with 1.9 ps between tiles; port strips 45.3 ps and loaders 33.0 ps from the tile flops' mean against 30 |
 | Vt mix and TT leakage | signed-off tile, placed top | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 8.4% SLVT, 62.3% RVT, 276.1 uW of which the SRAMs 257.8 uW; whole block 1.44 mW |
 | utilization | routed tile, placed top | tile 60.2%, top 4.5% of the core less macros |
 
@@ -76,13 +76,14 @@ Open (signoff/pending lists each miss with its figure):
   path (``g_radio[0].u_loader.nco_pending`` SI at -31.5 ps) while adding buffers. Its detailed routing left 12,362
   violations after its first iteration (100 minutes on 8 cores) and had not converged in this pass. The middle channel
   above column 2 is the crowded spot (runs/2026-12-21-top-route.rst).
-* Clock insertion over both levels: 592.6 ps against 590 ps on estimates (run clock-insertion on top-cts-1), with the
-  tile's tree up to 249.6 ps against its 230 ps share. The port strips sit 45.5 ps and the loaders 28.3 ps from the
-  tile flops' mean against 30 ps.
-* Flat timing of the top after its tree misses setup by up to 66.6 ps on paths from the top's reset register
-  (``u_reset.tile_rst_n``) and the configuration pipeline to the east tiles, which cross most of the die in one
-  cycle. The RTL change this calls for is a reset and configuration register stage per column (after the freeze, with
-  this reason).
+* Clock insertion over both levels: 592.6 ps against 590 ps on estimates, with the tile's tree up to 252.5 ps against
+  its 230 ps share. The port strips sit 45.3 ps and the loaders up to 33.0 ps from the tile flops' mean against 30 ps.
+* Flat timing misses setup by up to 66.4 ps on the reset (``u_reset.tile_rst_n``) and the swap
+  (``g_radio[1].u_cfg_pipe.out_swap``) to tiles 12 and 14, which cross most of the die in one cycle. The swap reaches
+  clock-gate enables inside the tile with no flop on entry, against the interface's rule that every tile input is
+  registered on entry. The RTL change
+  this calls for is a register stage per column for reset and configuration, and a registered swap in the tile (after
+  the freeze, with this reason).
 * The tile's configuration port carries bits 63 to 48, which the tile never reads; sign-off lists them under
   ``[[allow]]``.
 * The top's IR analysis with the bump feed points and the tile's own power; the top's LEF and Liberty views.
