@@ -45,3 +45,8 @@ and left 12,362 violations. The later iterations had not finished when this reco
 routed database, GDS or sign-off run yet. Making the middle channel less crowded (the NCO registers and the APB slave in
 the west end, as the plan puts them, and the register H-tree off the tile tree's tracks) is the first change to judge at
 global route before the next attempt.
+
+``signoff run --early`` on the globally routed top (5_1_grt.odb, with the signed-off tile's views) passes lock,
+placement, exceptions, constrained and sdc (21,528 timed endpoints, 10 exceptions). Flat timing over both levels on this
+database, with the signed-off tile in all 16 copies and placement estimates at the top, is in the README and in
+signoff/pending.

@@ -25,18 +25,19 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | hold at SS and FF | >= 0 | tile +10.0 ps (signed off) | txdfe_tile-4 |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in txdfe_tile-4 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` |
-| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (signed off); top 8.4% SLVT, 62.3% RVT (placed) | vt-leakage on txdfe_tile-4, top-place-4 |
+| Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (signed off); top 11.0% SLVT, 65.3% RVT (after global route) | vt-leakage on txdfe_tile-4, top-route-2 |
 | insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 592.6 ps, skew 74.8 ps (signed-off tile, top after global route, estimates) | clock-insertion on top-route-2 |
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.2 to 249.7 ps, mean 231.9 ps, skew 38.5 ps | clock-tile on txdfe_tile-4 |
 | top's share of the tree | 330 ps, 20 ps between tiles | 313.7 ps, 1.9 ps between tiles (estimates) | clock-insertion on top-route-2 |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile within its 1.0% (fed over its M5 pins); top not analysed yet | txdfe_tile-4 |
 | tile size | about 28,000 cells | 40,320 cells with the tree, 5,657 um2 of cells, 60.2% utilization | txdfe_tile-4 |
-| top's own logic | about 13,000 cells | 16,299 cells placed (with buffers and scan), 2 SRAMs | top-place-4 |
+| top's own logic | about 13,000 cells | 20,912 cells after its tree (with clock, repair and port buffers and scan), 2 SRAMs | top-route-2 |
 | outline | about 4:1, tiles in two rows of eight | 936.8 x 232.2 um, 99.09 um tiles | top-place-4 |
 
 The tile's full run txdfe_tile-4 says SIGNOFF PASS: 26 checks pass in both modes at every corner, among them
 equivalence, LVS, DRC, routing, IR, power (15.07 mW on the sustained workload), gate-level simulation, coverage and
-mutants. It took 38 minutes with 6 jobs, and its figures are in runs/signoff.csv. Coverage in the first full run
+mutants. It took 38 minutes with 6 jobs, and its figures are in runs/signoff.csv. At the top, `signoff run --early` on the
+globally routed database passes its constraints and placement checks (lock, placement, exceptions, constrained, sdc). Coverage in the first full run
 (txdfe_tile-1) was 100% of lines and 98.6% of branches, with one surviving mutant (the stream's age compare). Function figures come from the top's bench, which
 all ten runs pass.
 
@@ -50,8 +51,8 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | four-state reset, top | same placed top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
 | flat timing | signed-off tile (txdfe_tile-4) in all 16 copies, top after global route (top-route-2) with placement estimates | setup -66.4 ps, TNS -227.9 ps, on reset and swap paths to tiles 12 and 14; hold +27.8 ps at SS, +8.9 ps at FF |
 | insertion and skew | same | 592.6 ps and 74.8 ps against 590 and 100; tile trees up to 252.5 ps; top tree 313.7 ps with 1.9 ps between tiles; port strips 45.3 ps and loaders 33.0 ps from the tile flops' mean against 30 |
-| Vt mix and TT leakage | signed-off tile, placed top | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 8.4% SLVT, 62.3% RVT, 276.1 uW of which the SRAMs 257.8 uW; whole block 1.44 mW |
-| utilization | routed tile, placed top | tile 60.2%, top 4.5% of the core less macros |
+| Vt mix and TT leakage | signed-off tile, top after global route | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 11.0% SLVT, 65.3% RVT, 304.7 uW of which the SRAMs 257.8 uW; whole block 1.88 mW |
+| utilization | signed-off tile, top after global route | tile 60.2%, top 5.4% of the core less macros |
 
 ## What is closed and what is open
 
