@@ -41,8 +41,8 @@ tile was closed.
    [INFO DRT-0199]   Number of violations = 12362.   (detailed route, iteration 0, about 100 minutes)
 
 The detailed router's first iteration took about 100 minutes on 8 cores, shared with the tile's ECO and sign-off runs,
-and left 12,362 violations. The later iterations had not finished when this record was written, so the top has no
-routed database, GDS or sign-off run yet. Making the middle channel less crowded (the NCO registers and the APB slave in
+and left 12,362 violations. We stopped it in its second iteration (8,902 violations at 30%), because it could not
+finish in time for a sign-off run, so the top has no routed database, GDS or sign-off run yet. Making the middle channel less crowded (the NCO registers and the APB slave in
 the west end, as the plan puts them, and the register H-tree off the tile tree's tracks) is the first change to judge at
 global route before the next attempt.
 

@@ -20,7 +20,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-21-signoff-txdfe_tile-1,2026-12-21,txdfe_tile,signoff,-9.8,-21.0,10.1,,0,5656,40316,cf0e346,SIGNOFF FAIL: structure (cfg_data 63:48 unread) slack electrical (15 FF slew pins) record; 51 min at -j4
 2026-12-21-tile-eco-1,2026-12-21,txdfe_tile,7_eco,,,,,,,,cf0e346,hold margin 15 ps added 172 buffers and 989 nets to reroute; stopped on EST-0005 before writing; dropped
 2026-12-21-tile-eco-2,2026-12-21,txdfe_tile,7_eco,,,,,0,,,cf0e346,4 slew buffers fix slew and setup; signoff txdfe_tile-2 fails LVS: 4 new nets open (incremental route started after repair)
-2026-12-21-top-route-2,2026-12-21,txdfe_top,5_2_route,,,,0,12362,,,cf0e346,18% derating and no repair after global route; 0 overflow; detailed route iteration 0 left 12362 violations after 100 min; not finished
+2026-12-21-top-route-2,2026-12-21,txdfe_top,5_2_route,,,,0,12362,,,cf0e346,18% derating and no repair after global route; 0 overflow; detailed route left 12362 violations after iteration 0 (100 min) and 8902 at 30% of iteration 1; stopped
 2026-12-21-tile-eco-3,2026-12-21,txdfe_tile,7_eco,,,,,0,,,cf0e346,incremental route started before the repair; 4 slew buffers, 76 nets rerouted clean; signoff --only lvs passes; full run txdfe_tile-3 under way
 2026-12-21-signoff-txdfe_tile-2,2026-12-21,txdfe_tile,signoff,,,,,,,,cf0e346,on tile-eco-2; FAIL lvs (4 ECO nets open); stopped after lvs
 2026-12-21-signoff-txdfe_tile-3,2026-12-21,txdfe_tile,signoff,,,,,,,,cf0e346,on tile-eco-3; slack and electrical pass but fail on their stale pending rows; stopped and run again without them

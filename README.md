@@ -36,10 +36,10 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 
 The tile's full run txdfe_tile-4 says SIGNOFF PASS: 26 checks pass in both modes at every corner, among them
 equivalence, LVS, DRC, routing, IR, power (15.07 mW on the sustained workload), gate-level simulation, coverage and
-mutants. It took 38 minutes with 6 jobs, and its figures are in runs/signoff.csv. At the top, `signoff run --early` on the
-globally routed database passes its constraints and placement checks (lock, placement, exceptions, constrained, sdc). Coverage in the first full run
-(txdfe_tile-1) was 100% of lines and 98.6% of branches, with one surviving mutant (the stream's age compare). Function figures come from the top's bench, which
-all ten runs pass.
+mutants. It took 38 minutes with 6 jobs, and its figures are in runs/signoff.csv. At the top, `signoff run --early` on
+the globally routed database passes its constraints and placement checks (lock, placement, exceptions, constrained,
+sdc). Coverage in the first full run (txdfe_tile-1) was 100% of lines and 98.6% of branches, with one surviving mutant
+(the stream's age compare). Function figures come from the top's bench, which all ten runs pass.
 
 Our own checks (`make own-checks`), each also shown failing on a bad input:
 
@@ -82,9 +82,8 @@ Open (signoff/pending lists each miss with its figure):
 * Flat timing misses setup by up to 66.4 ps on the reset (``u_reset.tile_rst_n``) and the swap
   (``g_radio[1].u_cfg_pipe.out_swap``) to tiles 12 and 14, which cross most of the die in one cycle. The swap reaches
   clock-gate enables inside the tile with no flop on entry, against the interface's rule that every tile input is
-  registered on entry. The RTL change
-  this calls for is a register stage per column for reset and configuration, and a registered swap in the tile (after
-  the freeze, with this reason).
+  registered on entry. The RTL change this calls for is a register stage per column for reset and configuration, and a
+  registered swap in the tile (after the freeze, with this reason).
 * The tile's configuration port carries bits 63 to 48, which the tile never reads; sign-off lists them under
   ``[[allow]]``.
 * The top's IR analysis with the bump feed points and the tile's own power; the top's LEF and Liberty views.
