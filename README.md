@@ -119,8 +119,8 @@ tile's RTL, runs `signoff run --only lock,design,bench` at both levels and cover
 tile through global placement in its CI variant, holds it to the floorplan and scan targets, and runs
 `signoff run --early` on the placed tile and on the top's synthesized netlist.
 
-On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 13 seconds at commit d617781, the first with
-coverage in CI (8 cores for the flow and 6 for signoff, side by side).
+On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 21 seconds at commit 9f3efad (8 cores for the
+flow and 6 for signoff, side by side); later commits change only documents and run records.
 
 Other targets:
 
