@@ -20,15 +20,12 @@ proc eco_state {} {
     return $state
 }
 
-proc eco_report {label} {
-    puts "eco: $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators
-}
-
-eco_report "before"
+# BEFORE
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
 set before [eco_state]
 
 # REPAIR
