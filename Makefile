@@ -120,7 +120,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_top/config.mk WORK_HOME=$(TOP_W
 	FLOW_VARIANT=$(VARIANT) TOP_FLOORPLAN_MK=$(TOP_FLOORPLAN_MK) TILE_RESULTS=$(TILE_RESULTS)
 
 .PHONY: top-synth top-size top-floorplan top-floorplan-check top-place top-place-check top-picture top-cts top-route top-final \
-	top-final-picture bump-sources
+	top-final-picture bump-sources top-run
 
 top-synth: tile-abstract
 	$(TOP) synth
@@ -148,6 +148,10 @@ top-place: top-floorplan
 top-place-check: top-place
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place \
 		CHECK_ODB=$(TOP_RESULTS)/3_place.odb
+
+# The flow's own targets on the top, e.g. make top-run STEPS="do-cts"
+top-run:
+	$(TOP) $(STEPS)
 
 top-picture:
 	$(call layout_picture,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/txdfe_top_place.png)

@@ -79,6 +79,37 @@ proc scan_serpentine {records} {
     return $ordered
 }
 
+# With SCAN_GROUP_BY_CLOCK, the flops of each clock net (a gate's output or the
+# root) follow one another, the groups in serpentine order of their centres.
+# A hop between two gated branches, which the builder does not balance, then
+# comes once a group instead of at almost every flop, and so does its hold
+# repair.
+proc scan_order {records} {
+    if {![info exists ::env(SCAN_GROUP_BY_CLOCK)] || !$::env(SCAN_GROUP_BY_CLOCK)} {
+        return [scan_serpentine $records]
+    }
+    set groups {}
+    foreach record $records {
+        dict lappend groups [dict get $::scan_clock_net [lindex $record 0]] $record
+    }
+    set centres {}
+    dict for {key members} $groups {
+        set xs [lmap record $members {lindex $record 1}]
+        set ys [lmap record $members {lindex $record 2}]
+        set count [llength $members]
+        lappend centres [list $key [expr {round([tcl::mathop::+ {*}$xs] / double($count))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]]
+    }
+    set ordered {}
+    foreach centre [scan_serpentine $centres] {
+        lappend ordered {*}[scan_serpentine [dict get $groups [lindex $centre 0]]]
+    }
+    if {[llength $ordered] != [llength $records]} {
+        error "scan_stitch: grouping lost flops ([llength $ordered] of [llength $records])"
+    }
+    return $ordered
+}
+
 # Flops whose D a net reaches, through buffers and inverters (DFFHQN gives
 # only QN, so synthesis puts an inverter between most flops)
 proc scan_data_loads {net {depth 0}} {
@@ -228,6 +259,7 @@ proc scan_link {chain records} {
 
 # FLOPS AND BLOCKS
 set flops_by_clock {}
+set ::scan_clock_net {}
 set blocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -238,6 +270,7 @@ foreach inst [$block getInsts] {
             error "scan_stitch: no clock port behind [$inst getName]"
         }
         dict lappend flops_by_clock $clock [list [$inst getName] $x $y]
+        dict set ::scan_clock_net [$inst getName] [[[$inst findITerm CLK] getNet] getName]
     } elseif {[$master isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
         set chains 0
         while {[$inst findITerm "scan_in\[$chains\]"] ne "NULL"} {
@@ -322,15 +355,15 @@ if {[llength $blocks] == 0} {
         set name [lindex $tile 0]
         set members {}
         if {[dict exists $near $name]} {
-            set members [scan_serpentine [dict get $near $name]]
+            set members [scan_order [dict get $near $name]]
         }
         dict set chains $chain [concat $members [list $tile]]
         incr chain
     }
-    dict set chains $chain [scan_serpentine $rest]
+    dict set chains $chain [scan_order $rest]
     incr chain
     if {[dict exists $flops_by_clock pclk]} {
-        dict set chains $chain [scan_serpentine [dict get $flops_by_clock pclk]]
+        dict set chains $chain [scan_order [dict get $flops_by_clock pclk]]
         incr chain
     }
     if {$chain != $chain_count} {

@@ -55,11 +55,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.65
+# At 0.65 the APB, NCO and loader logic packed the middle channel over
+# columns 0 to 2 to 0.7 of its rows, under the buses and both H-trees that
+# cross it, and detailed routing left 12,362 violations after its first pass.
+export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export SCAN_CHAINS = 18
 export SCAN_SYNC_FIRST = sync[./]stage1
+# Chains by location alone hopped between the NCO registers' 32 gated
+# branches at almost every flop, and hold repair put 940 buffers on those hops
+# in the middle channel, where global routing then overflowed.
+export SCAN_GROUP_BY_CLOCK = 1
 
 # CLOCK TREE
 # A hand-placed trunk and two H-trees in the middle channel, one for the tile
@@ -77,10 +84,12 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # The flow's repair after global routing stalled on one scan hold path at
-# -31.5 ps while adding buffers without end, so the top is routed as the tree
-# step left it and repaired by ECO on the routed database.
+# -31.5 ps while adding buffers without end. The top's own hook repairs slew,
+# capacitance and setup on global-route parasitics instead, and hold is left
+# to the ECO on the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_repair.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
