@@ -472,8 +472,10 @@ Every flop is scanned. Synthesis maps flops to ``DFFHQN`` cells, which an odb sc
 floorplan, because ``scan_replace`` fails on ASAP7. Chains are stitched by location after global placement. A tile has
 two chains on its own scan ports. The top has 18 chains: chain t (0 to 15) passes the top's own ``clk`` flops near tile
 t and then tile t's two chains, chain 16 holds the rest of the top's ``clk`` flops and chain 17 the ``pclk`` flops.
-Chains never mix ``clk`` and ``pclk``, and none ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
-their test enable.
+Chains never mix ``clk`` and ``pclk``, and none ends on a synchronizer's first stage. At the top the flops of each
+clock net follow one another in a chain, so that a chain crosses between gated branches, which the tree builder does
+not balance against each other, once a group rather than at almost every flop. Clock gates take ``scan_en`` on their
+test enable.
 
 Vt mix and leakage
 ------------------

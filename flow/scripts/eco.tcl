@@ -34,7 +34,11 @@ set before [eco_state]
 # the fast corner's Liberty limits are the tighter ones, then setup. Hold is
 # repaired only where it misses, because the flow's margin would add hundreds
 # of buffers to a routed block that meets hold.
-source $::env(PLATFORM_DIR)/fastroute.tcl
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+}
 global_route -start_incremental
 remove_fillers
 repair_design -slew_margin 15 -cap_margin 10
