@@ -25,3 +25,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-21-signoff-txdfe_tile-2,2026-12-21,txdfe_tile,signoff,,,,,,,,cf0e346,on tile-eco-2; FAIL lvs (4 ECO nets open); stopped after lvs
 2026-12-21-signoff-txdfe_tile-3,2026-12-21,txdfe_tile,signoff,,,,,,,,cf0e346,on tile-eco-3; slack and electrical pass but fail on their stale pending rows; stopped and run again without them
 2026-12-21-signoff-txdfe_tile-4,2026-12-21,txdfe_tile,signoff,6.3,0.0,10.0,,0,5657,40320,cf0e346,SIGNOFF PASS; 26 checks; 38 min at -j6; figures recorded in runs/signoff.csv
+2026-12-21-top-route-3,2026-12-21,txdfe_top,5_1_grt,,,,,,,,cf0e346,density 0.35 with location-only chains: 1481 hold buffers after the tree (942 on NCO SI hops); GRT-0116 after repair; dropped
+2026-12-21-top-place-5,2026-12-21,txdfe_top,3_place,,,,,,,,cf0e346,density 0.35 and chains grouped by clock net; densest middle-channel bin 0.32 (was 0.71)
+2026-12-21-top-cts-2,2026-12-21,txdfe_top,4_cts,14.7,0.0,-60.9,,,,,cf0e346,chains grouped by clock net: 96 hold buffers; hold -60.9 ps on one port register hop left to the ECO
+2026-12-21-top-route-4,2026-12-21,txdfe_top,5_2_route,-13.6,-13.6,,0,0,,,cf0e346,own repair after global route (646 buffers); detailed routing clean after 7 iterations in 195 min on 12 threads

@@ -1,5 +1,7 @@
 include = ["signoff/txdfe_top.limits.toml", "signoff/txdfe_top.power.toml"]
 design = "design.json"
+# The top holds 16 tiles in a 937 x 232 um outline, so every tool gets three times its time-out.
+patience = 3
 
 [vars]
 top = "build/flow/txdfe_top/results/asap7/txdfe_top/base"

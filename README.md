@@ -10,8 +10,8 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 ![Routed tile, run tile-route-1 after its ECO](runs/2026-12-21-tile-route-routing.png)
 
 The design is not signed off. The tile is signed off (SIGNOFF PASS, run txdfe_tile-4) and its views are written for
-the top. The top has its clock tree and is globally routed on those views, but its detailed routing has not converged
-yet. The RTL is frozen (see below). The figures below name the run that made them.
+the top. The top is routed clean on those views (run top-route-4) and written to GDS; its first sign-off run is
+described below. The RTL is frozen (see below). The figures below name the run that made them.
 
 ## Targets and results
 
@@ -46,9 +46,9 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | check | database | result |
 |---|---|---|
 | scan shift, tile | tile after its ECO (tile-eco-3) | pass: chains of 2,105 and 2,104 flops, every bit at its cycle and polarity |
-| scan shift, top | top as placed for routing (top-place-4) | pass: 18 chains of 44 to 4,541 flops through all 16 tiles, 71,261 flops |
+| scan shift, top | top as routed (top-route-4, netlist after global routing), signed-off tile in every copy | pass: 18 chains of 167 to 4,506 flops (tiles included) through all 16 tiles, 71,261 flops |
 | four-state reset, tile | tile after its ECO | pass: `lane_out` and `stream_error` known and zero |
-| four-state reset, top | same placed top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
+| four-state reset, top | same top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
 | flat timing | signed-off tile (txdfe_tile-4) in all 16 copies, top after global route (top-route-2) with placement estimates | setup -66.4 ps, TNS -227.9 ps, on reset and swap paths to tiles 12 and 14; hold +27.8 ps at SS, +8.9 ps at FF |
 | insertion and skew | same | 592.6 ps and 74.8 ps against 590 and 100; tile trees up to 252.5 ps; top tree 313.7 ps with 1.9 ps between tiles; port strips 45.3 ps and loaders 33.0 ps from the tile flops' mean against 30 |
 | Vt mix and TT leakage | signed-off tile, top after global route | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 11.0% SLVT, 65.3% RVT, 304.7 uW of which the SRAMs 257.8 uW; whole block 1.88 mW |
@@ -72,11 +72,13 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top's routing, GDS, views and sign-off run. The top was globally routed on the tile's views with 18% derating
-  (run top-route-2) and without the flow's repair after global routing, because that repair stalled on one scan hold
-  path (``g_radio[0].u_loader.nco_pending`` SI at -31.5 ps) while adding buffers. Its detailed routing left 12,362
-  violations after its first iteration (100 minutes on 8 cores) and had not converged in this pass. The middle channel
-  above column 2 is the crowded spot (runs/2026-12-21-top-route.rst).
+* The top's closure. Its first detailed routing (top-route-2) did not converge, because the APB, NCO and loader
+  logic was packed into the middle channel under both H-trees and the scan chains hopped between gated branches, so
+  that hold repair crowded the same spot. At placement density 0.35, with chains grouped by clock net and the top's
+  own repair after global routing, it routed clean in 195 minutes (top-route-4,
+  runs/2026-12-21-top-route-4.rst). No ECO has run on the routed top yet. One scan hop (``puncture_index[8]`` SI)
+  misses hold by about 50 ps, and the two radios' SRAM write-data registers were merged by synthesis into one set
+  that drives both SRAMs across the die (flat setup -143.8 ps on placement estimates).
 * Clock insertion over both levels: 592.6 ps against 590 ps on estimates, with the tile's tree up to 252.5 ps against
   its 230 ps share. The port strips sit 45.3 ps and the loaders up to 33.0 ps from the tile flops' mean against 30 ps.
 * Flat timing misses setup by up to 66.4 ps on the reset (``u_reset.tile_rst_n``) and the swap
@@ -86,9 +88,10 @@ Open (signoff/pending lists each miss with its figure):
   registered swap in the tile (after the freeze, with this reason).
 * The tile's configuration port carries bits 63 to 48, which the tile never reads; sign-off lists them under
   ``[[allow]]``.
-* The top's IR analysis with the bump feed points and the tile's own power; the top's LEF and Liberty views.
+* The top's LEF and Liberty views.
 * Leakage recovery to the Vt mix on the closed databases has not been run.
-* The APB slave, NCO registers and loaders sit in the middle channel rather than in the west and east ends.
+* The APB slave, NCO registers and loaders sit in the middle channel rather than in the west and east ends, spread
+  along columns 0 to 3 at density 0.35.
 
 ## RTL freeze
 
