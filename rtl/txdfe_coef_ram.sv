@@ -63,7 +63,16 @@ module txdfe_coef_ram (
     ram_enable <= loader_read | grant;
     ram_write <= grant & access_write_q;
     ram_address <= loader_read ? loader_address : access_address_q;
-    ram_write_data <= access_data;
+  end
+
+  // The write data is taken in the grant cycle, the only cycle whose data the
+  // SRAM writes. The radio's own grant keeps this register apart from the other
+  // radio's, which would otherwise hold the same APB data and be merged into one
+  // set driving both SRAMs across the die.
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      ram_write_data <= access_data;
+    end
   end
 
   fakeram_256x64 u_sram (

@@ -100,6 +100,15 @@ declared with this first pass to GDS. From now on an RTL change needs a reason f
 failing test, given in a run record. Two candidates are listed under Open: a register stage per column for the reset
 and configuration paths to the far tiles, and a tile configuration port narrowed to the 48 bits that it reads.
 
+Changes after the freeze, each with its reason:
+
+* The coefficient SRAM's write-data register (``txdfe_coef_ram``) now loads only in its radio's grant cycle, the one
+  cycle whose data the SRAM writes. Before, both radios' registers held the same APB data every cycle, synthesis
+  merged them into one set, and that set drove the SRAMs at both ends of the die: flat timing missed setup by
+  143.8 ps on ``g_radio[1].u_coef_ram.ram_write_data`` to radio 0's SRAM (runs/2026-12-21-top-route-4.rst, section
+  Checks on this database). The top's function checks (lock, design, bench, coverage, mutants and goals) pass on the
+  changed RTL. The tile's RTL is unchanged.
+
 ## Tools
 
 The project needs these installed tools, used where they lie:
