@@ -29,3 +29,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-21-top-place-5,2026-12-21,txdfe_top,3_place,,,,,,,,cf0e346,density 0.35 and chains grouped by clock net; densest middle-channel bin 0.32 (was 0.71)
 2026-12-21-top-cts-2,2026-12-21,txdfe_top,4_cts,14.7,0.0,-60.9,,,,,cf0e346,chains grouped by clock net: 96 hold buffers; hold -60.9 ps on one port register hop left to the ECO
 2026-12-21-top-route-4,2026-12-21,txdfe_top,5_2_route,-13.6,-13.6,,0,0,,,cf0e346,own repair after global route (646 buffers); detailed routing clean after 7 iterations in 195 min on 12 threads
+2026-12-21-tile-rebuild,2026-12-21,txdfe_tile,6_final,,,,0,0,5657,,b707704 (tile RTL of cf0e346),rebuilt from the checkout on 14 threads: routed in 35 min; ECO the same 4 slew buffers and 76 nets
+2026-12-21-signoff-txdfe_tile-5,2026-12-21,txdfe_tile,signoff,6.3,0.0,10.0,,0,5657,40320,b707704 (tile RTL of cf0e346),SIGNOFF PASS; 26 checks; 40 min at -j5 beside the top's flow; every figure equal to txdfe_tile-4
+2026-12-21-top-cts-3,2026-12-21,txdfe_top,4_cts,4.5,,15.0,,,,,b707704,write data per radio; 237 delay buffers; 2332 hold buffers on modem port registers (worst -70.5 ps before)
+2026-12-21-top-route-5,2026-12-21,txdfe_top,5_2_route,-42.7,-64.4,-33.4,0,8,,,b707704,GRT repair 59 buffers (figures on GRT parasitics); flat on estimates setup -257.3 (reset to tile 14) hold +33.3 SS +8.9 FF; DRT 8620/1292/714/42 then ended at 8 in pass 5 before fill and GDS

@@ -9,9 +9,11 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 ![Routed tile, run tile-route-1 after its ECO](runs/2026-12-21-tile-route-routing.png)
 
-The design is not signed off. The tile is signed off (SIGNOFF PASS, run txdfe_tile-4) and its views are written for
-the top. The top is routed clean on those views (run top-route-4) and written to GDS; its first sign-off run is
-described below. The RTL is frozen (see below). The figures below name the run that made them.
+The design is not signed off. The tile is signed off (SIGNOFF PASS, runs txdfe_tile-4 and, rebuilt from the
+checkout with the same figures, txdfe_tile-5) and its views are written for the top. The top routed clean once
+(top-route-4, RTL of commit cf0e346); with the write-data change after the freeze (commit b707704) it was built
+again and taken into detailed routing (top-route-5, runs/2026-12-21-rebuild.rst). The top has had no `signoff run`
+on a routed database yet. The RTL is frozen (see below). The figures below name the run that made them.
 
 ## Targets and results
 
@@ -22,13 +24,15 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 |---|---|---|---|
 | clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.3 ps (signed off) | txdfe_tile-4 |
 | | | top +3.7 ps after its tree (placement estimates); not yet signed off | top-cts-1 |
+| | | top, flat with the signed-off tile: -257.3 ps at SS on the reset to tile 14 (after global route, placement estimates) | flat-timing on top-route-5 |
 | hold at SS and FF | >= 0 | tile +10.0 ps (signed off) | txdfe_tile-4 |
+| | | top, flat: +33.3 ps at SS, +8.9 ps at FF (same estimates) | flat-timing on top-route-5 |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in txdfe_tile-4 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` |
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (signed off); top 11.0% SLVT, 65.3% RVT (after global route) | vt-leakage on txdfe_tile-4, top-route-2 |
-| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 592.6 ps, skew 74.8 ps (signed-off tile, top after global route, estimates) | clock-insertion on top-route-2 |
+| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 599.9 ps, skew 60.5 ps (signed-off tile, top after global route, estimates) | flat-timing on top-route-5 |
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.2 to 249.7 ps, mean 231.9 ps, skew 38.5 ps | clock-tile on txdfe_tile-4 |
-| top's share of the tree | 330 ps, 20 ps between tiles | 313.7 ps, 1.9 ps between tiles (estimates) | clock-insertion on top-route-2 |
+| top's share of the tree | 330 ps, 20 ps between tiles | 313.5 ps, 1.8 ps between tiles (estimates) | flat-timing on top-route-5 |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile within its 1.0% (fed over its M5 pins); top not analysed yet | txdfe_tile-4 |
 | tile size | about 28,000 cells | 40,320 cells with the tree, 5,657 um2 of cells, 60.2% utilization | txdfe_tile-4 |
 | top's own logic | about 13,000 cells | 20,912 cells after its tree (with clock, repair and port buffers and scan), 2 SRAMs | top-route-2 |
@@ -49,8 +53,8 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | scan shift, top | top as routed (top-route-4, netlist after global routing), signed-off tile in every copy | pass: 18 chains of 167 to 4,506 flops (tiles included) through all 16 tiles, 71,261 flops |
 | four-state reset, tile | tile after its ECO | pass: `lane_out` and `stream_error` known and zero |
 | four-state reset, top | same top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
-| flat timing | signed-off tile (txdfe_tile-4) in all 16 copies, top after global route (top-route-2) with placement estimates | setup -66.4 ps, TNS -227.9 ps, on reset and swap paths to tiles 12 and 14; hold +27.8 ps at SS, +8.9 ps at FF |
-| insertion and skew | same | 592.6 ps and 74.8 ps against 590 and 100; tile trees up to 252.5 ps; top tree 313.7 ps with 1.9 ps between tiles; port strips 45.3 ps and loaders 33.0 ps from the tile flops' mean against 30 |
+| flat timing | signed-off tile (txdfe_tile-5) in all 16 copies, top after global route (top-route-5) with placement estimates | setup -257.3 ps, TNS -596.0 ps, all on the reset to tiles 14, 12, 10 and 15; hold +33.3 ps at SS, +8.9 ps at FF |
+| insertion and skew | same | 599.9 ps and 60.5 ps against 590 and 100; tile trees up to 252.4 ps; top tree 313.5 ps with 1.8 ps between tiles; port strips 22.2 ps, loaders 28.3 ps and SRAMs 52.7 ps from the tile flops' mean against 30 |
 | Vt mix and TT leakage | signed-off tile, top after global route | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 11.0% SLVT, 65.3% RVT, 304.7 uW of which the SRAMs 257.8 uW; whole block 1.88 mW |
 | utilization | signed-off tile, top after global route | tile 60.2%, top 5.4% of the core less macros |
 
@@ -75,17 +79,21 @@ Open (signoff/pending lists each miss with its figure):
 * The top's closure. Its first detailed routing (top-route-2) did not converge, because the APB, NCO and loader
   logic was packed into the middle channel under both H-trees and the scan chains hopped between gated branches, so
   that hold repair crowded the same spot. At placement density 0.35, with chains grouped by clock net and the top's
-  own repair after global routing, it routed clean in 195 minutes (top-route-4,
-  runs/2026-12-21-top-route-4.rst). No ECO has run on the routed top yet. One scan hop (``puncture_index[8]`` SI)
-  misses hold by about 50 ps, and the two radios' SRAM write-data registers were merged by synthesis into one set
-  that drives both SRAMs across the die (flat setup -143.8 ps on placement estimates).
-* Clock insertion over both levels: 592.6 ps against 590 ps on estimates, with the tile's tree up to 252.5 ps against
-  its 230 ps share. The port strips sit 45.3 ps and the loaders up to 33.0 ps from the tile flops' mean against 30 ps.
-* Flat timing misses setup by up to 66.4 ps on the reset (``u_reset.tile_rst_n``) and the swap
-  (``g_radio[1].u_cfg_pipe.out_swap``) to tiles 12 and 14, which cross most of the die in one cycle. The swap reaches
-  clock-gate enables inside the tile with no flop on entry, against the interface's rule that every tile input is
-  registered on entry. The RTL change this calls for is a register stage per column for reset and configuration, and a
-  registered swap in the tile (after the freeze, with this reason).
+  own repair after global routing, it routed clean in 195 minutes (top-route-4). The database of that run was lost
+  with its machine; the rebuild on the changed RTL (top-route-5, runs/2026-12-21-rebuild.rst) reached global route
+  with no overflow and detailed routing down to 8 violations in its fifth pass, where the run ended before fill and GDS.
+  The top's `signoff run`, its ECO on the routed database and the own checks on its extracted parasitics are still to
+  run.
+* Flat timing misses setup by up to 257.3 ps on placement estimates, all on the reset register
+  ``u_reset.tile_rst_n``, which sits at the west end and drives the ``rst_q`` register of every tile across the die.
+  The first pass also missed on the swap (``g_radio[1].u_cfg_pipe.out_swap``), which reaches clock-gate enables
+  inside the tile with no flop on entry, against the interface's rule that every tile input is registered on entry.
+  The RTL change this calls for is a register stage per column for reset and configuration, and a registered swap in
+  the tile (after the freeze, with this reason).
+* Clock insertion over both levels: 599.9 ps against 590 ps on estimates, with the tile's tree up to 252.4 ps against
+  its 230 ps share. The SRAMs' clock pins sit 52.7 ps from the tile flops' mean against 30 ps.
+* The modem port registers need 50 to 70 ps of hold delay each against budgets at the mean clock arrival; the repair
+  after the tree put 2,332 hold buffers on them in top-route-5.
 * The tile's configuration port carries bits 63 to 48, which the tile never reads; sign-off lists them under
   ``[[allow]]``.
 * The top's LEF and Liberty views.
@@ -132,7 +140,8 @@ tile through global placement in its CI variant, holds it to the floorplan and s
 `signoff run --early` on the placed tile and on the top's synthesized netlist.
 
 On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 21 seconds at commit 9f3efad (8 cores for the
-flow and 6 for signoff, side by side); later commits change only documents and run records.
+flow and 6 for signoff, side by side), and in 68 minutes at commit b707704, which changed the top's RTL, run at the
+lowest priority beside a 14-thread routing run; later commits change only documents and run records.
 
 Other targets:
 
