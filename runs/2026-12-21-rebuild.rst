@@ -158,3 +158,7 @@ What this pass leaves for the next
   a branch balanced to the tile flops' mean.
 * The cost of the modem port hold repair (2,332 buffers), which also weighs on detailed routing around the port
   strips.
+
+The top's cells after global routing (runs/2026-12-21-top-route-5-grt.png, drawn by flow/scripts/place_picture.py
+from 5_1_grt.odb): the APB, NCO and loader logic lies along the middle channel over columns 0 to 3 and in the west
+end beside radio 0's SRAM, and the port strips with their hold buffers run along the north and south edges.
