@@ -144,10 +144,15 @@ and 2:
    [INFO DRT-0199]   Number of violations = 714.
    [INFO DRT-0199]   Number of violations = 42.
 
-At 16:57 the fifth pass (iteration 4) stood at 70% with 8 violations, on one thread for a quarter of an hour, on one
-worker's region. Wire length was 540,344 um with 221,039 vias after iteration 3 (top-route-4: 620,728 um and 238,611
-vias at the end). The run ended there, before fill, the final report and GDS, so this pass has
-no routed database, no layout picture and no sign-off run; none of its figures above is a sign-off figure.
+The fifth pass (iteration 4) stood at 70% with 8 violations from 16:42 to about 16:58, on one thread, on one
+worker's region, and was at 90% with 5 violations at 17:01. Wire length was 540,344 um with 221,039 vias after
+iteration 3 (top-route-4: 620,728 um and 238,611 vias at the end). This record closes there, before fill, the final
+report and GDS: this pass has no routed database, no routed layout picture and no sign-off run, and none of its
+figures above is a sign-off figure.
+
+The top's cells after global routing (runs/2026-12-21-top-route-5-grt.png, drawn by flow/scripts/place_picture.py
+from 5_1_grt.odb): the APB, NCO and loader logic lies along the middle channel over columns 0 to 3 and in the west
+end beside radio 0's SRAM, and the port strips run along the north and south edges.
 
 What this pass leaves for the next
 ----------------------------------
@@ -156,9 +161,5 @@ What this pass leaves for the next
   top it takes most of the time), then the ECO on the routed database and the own checks on sign-off's parasitics.
 * The reset register stage per column, which the flat timing above calls for, and the SRAMs' clock pins moved onto
   a branch balanced to the tile flops' mean.
-* The cost of the modem port hold repair (2,332 buffers), which also weighs on detailed routing around the port
-  strips.
-
-The top's cells after global routing (runs/2026-12-21-top-route-5-grt.png, drawn by flow/scripts/place_picture.py
-from 5_1_grt.odb): the APB, NCO and loader logic lies along the middle channel over columns 0 to 3 and in the west
-end beside radio 0's SRAM, and the port strips with their hold buffers run along the north and south edges.
+* The cost of the modem port hold repair (2,332 buffers); its effect on detailed routing around the port strips has
+  not been measured.

@@ -81,7 +81,7 @@ Open (signoff/pending lists each miss with its figure):
   that hold repair crowded the same spot. At placement density 0.35, with chains grouped by clock net and the top's
   own repair after global routing, it routed clean in 195 minutes (top-route-4). The database of that run was lost
   with its machine; the rebuild on the changed RTL (top-route-5, runs/2026-12-21-rebuild.rst) reached global route
-  with no overflow and detailed routing down to 8 violations in its fifth pass, where the run ended before fill and GDS.
+  with no overflow and detailed routing down to 5 violations at 90% of its fifth pass (17:01), before fill and GDS.
   The top's `signoff run`, its ECO on the routed database and the own checks on its extracted parasitics are still to
   run.
 * Flat timing misses setup by up to 257.3 ps on placement estimates, all on the reset register
