@@ -21,7 +21,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-21-tile-eco-1,2026-12-21,txdfe_tile,7_eco,,,,,,,,cf0e346,hold margin 15 ps added 172 buffers and 989 nets to reroute; stopped on EST-0005 before writing; dropped
 2026-12-21-tile-eco-2,2026-12-21,txdfe_tile,7_eco,,,,,0,,,cf0e346,4 slew buffers fix slew and setup; signoff txdfe_tile-2 fails LVS: 4 new nets open (incremental route started after repair)
 2026-12-21-top-route-2,2026-12-21,txdfe_top,5_2_route,,,,0,12362,,,cf0e346,18% derating and no repair after global route; 0 overflow; detailed route left 12362 violations after iteration 0 (100 min) and 8902 at 30% of iteration 1; stopped
-2026-12-21-tile-eco-3,2026-12-21,txdfe_tile,7_eco,,,,,0,,,cf0e346,incremental route started before the repair; 4 slew buffers, 76 nets rerouted clean; signoff --only lvs passes; full run txdfe_tile-3 under way
+2026-12-21-tile-eco-3,2026-12-21,txdfe_tile,7_eco,,,,,0,,,cf0e346,incremental route started before the repair; 4 slew buffers and 76 nets rerouted clean; signoff --only lvs passes; full run txdfe_tile-3 under way
 2026-12-21-signoff-txdfe_tile-2,2026-12-21,txdfe_tile,signoff,,,,,,,,cf0e346,on tile-eco-2; FAIL lvs (4 ECO nets open); stopped after lvs
 2026-12-21-signoff-txdfe_tile-3,2026-12-21,txdfe_tile,signoff,,,,,,,,cf0e346,on tile-eco-3; slack and electrical pass but fail on their stale pending rows; stopped and run again without them
 2026-12-21-signoff-txdfe_tile-4,2026-12-21,txdfe_tile,signoff,6.3,0.0,10.0,,0,5657,40320,cf0e346,SIGNOFF PASS; 26 checks; 38 min at -j6; figures recorded in runs/signoff.csv
@@ -32,4 +32,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-21-tile-rebuild,2026-12-21,txdfe_tile,6_final,,,,0,0,5657,,b707704 (tile RTL of cf0e346),rebuilt from the checkout on 14 threads: routed in 35 min; ECO the same 4 slew buffers and 76 nets
 2026-12-21-signoff-txdfe_tile-5,2026-12-21,txdfe_tile,signoff,6.3,0.0,10.0,,0,5657,40320,b707704 (tile RTL of cf0e346),SIGNOFF PASS; 26 checks; 40 min at -j5 beside the top's flow; every figure equal to txdfe_tile-4
 2026-12-21-top-cts-3,2026-12-21,txdfe_top,4_cts,4.5,,15.0,,,,,b707704,write data per radio; 237 delay buffers; 2332 hold buffers on modem port registers (worst -70.5 ps before)
-2026-12-21-top-route-5,2026-12-21,txdfe_top,5_2_route,-42.7,-64.4,-33.4,0,8,,,b707704,GRT repair 59 buffers (figures on GRT parasitics); flat on estimates setup -257.3 (reset to tile 14) hold +33.3 SS +8.9 FF; DRT 8620/1292/714/42 then ended at 8 in pass 5 before fill and GDS
+2026-12-21-top-route-5,2026-12-21,txdfe_top,5_2_route,-42.7,-64.4,-33.4,0,,,,b707704,GRT repair 59 buffers (figures on GRT parasitics); flat on estimates setup -257.3 (reset to tile 14) hold +33.3 SS +8.9 FF; DRT 8620/1292/714/42 then 5 at 90% of pass 5 (no final DRC count); no fill or GDS
