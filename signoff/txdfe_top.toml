@@ -78,10 +78,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "txdfe_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after floorplan and stitched after global placement, with the tiles' chains"
+reason = "flops are swapped for scan flops after floorplan and stitched after global placement, with the tiles' chains; the RTL ties each tile's scan_in to 0 and the stitching drives it from the chain, which the tile reads only while scan_en is 1"
 
 # RESETS
 [[crossing]]
