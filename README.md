@@ -9,11 +9,15 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 ![Routed tile, run tile-route-1 after its ECO](runs/2026-12-21-tile-route-routing.png)
 
+![Routed top, run top-route-6](runs/2026-12-21-top-route-6-routing.png)
+
 The design is not signed off. The tile is signed off (SIGNOFF PASS, runs txdfe_tile-4 and, rebuilt from the
-checkout with the same figures, txdfe_tile-5) and its views are written for the top. The top routed clean once
-(top-route-4, RTL of commit cf0e346); with the write-data change after the freeze (commit b707704) it was built
-again and taken into detailed routing (top-route-5, runs/2026-12-21-rebuild.rst). The top has had no `signoff run`
-on a routed database yet. The RTL is frozen (see below). The figures below name the run that made them.
+checkout with the same figures, txdfe_tile-5) and its views are written for the top. The top of commit b707704 is
+routed clean to GDS (top-route-6) and its first full `signoff run` (txdfe_top-1, runs/2026-12-21-top-route-6.rst)
+says SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, routing, power, the bench, gate-level simulation,
+coverage and mutants, and six fail (slack, electrical, clocks, IR drop, equivalence and the RTL check), with the
+record check in error for want of a recorded row. Each of its misses stands in signoff/pending with its figure and cause. The RTL is frozen (see
+below). The figures below name the run that made them.
 
 ## Targets and results
 
@@ -23,17 +27,19 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.3 ps (signed off) | txdfe_tile-4 |
-| | | top +3.7 ps after its tree (placement estimates); not yet signed off | top-cts-1 |
-| | | top, flat with the signed-off tile: -257.3 ps at SS on the reset to tile 14 (after global route, placement estimates) | flat-timing on top-route-5 |
+| | | top -75.4 ps at SS on 4 endpoints (radio 1's write data), as routed | txdfe_top-1 |
+| | | top, flat with the signed-off tile: -75.4 ps at SS, the same path; the reset to tile 15 -10.0 ps | flat-timing on top-route-6 |
 | hold at SS and FF | >= 0 | tile +10.0 ps (signed off) | txdfe_tile-4 |
-| | | top, flat: +33.3 ps at SS, +8.9 ps at FF (same estimates) | flat-timing on top-route-5 |
+| | | top -38.0 ps at SS, -36.6 ps at FF on modem input registers, as routed | txdfe_top-1 |
+| | | top, flat: -28.5 ps at SS, -25.6 ps at FF; across a tile boundary -2.7 ps at FF (tile 14 to the DAC strip) | flat-timing on top-route-6 |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s | bench `workload` in txdfe_tile-4 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` |
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 19.5% SLVT, 75.2% RVT (signed off); top 11.0% SLVT, 65.3% RVT (after global route) | vt-leakage on txdfe_tile-4, top-route-2 |
-| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 599.9 ps, skew 60.5 ps (signed-off tile, top after global route, estimates) | flat-timing on top-route-5 |
+| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 578.0 ps, skew 92.3 ps at SS (signed-off tile, routed top) | flat-timing on top-route-6 |
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 211.2 to 249.7 ps, mean 231.9 ps, skew 38.5 ps | clock-tile on txdfe_tile-4 |
-| top's share of the tree | 330 ps, 20 ps between tiles | 313.5 ps, 1.8 ps between tiles (estimates) | flat-timing on top-route-5 |
-| static IR drop | <= 3% (1.0% tile, 2.0% top) | tile within its 1.0% (fed over its M5 pins); top not analysed yet | txdfe_tile-4 |
+| top's share of the tree | 330 ps, 20 ps between tiles | 326.3 ps, 51.9 ps between tiles (routed) | flat-timing on top-route-6 |
+| static IR drop | <= 3% (1.0% tile, 2.0% top) | tile within its 1.0% (fed over its M5 pins) | txdfe_tile-4 |
+| | | top 3.36% on VDD (at tile 9), 3.98% on VSS (at radio 1's SRAM), fed at the bumps | txdfe_top-1 |
 | tile size | about 28,000 cells | 40,320 cells with the tree, 5,657 um2 of cells, 60.2% utilization | txdfe_tile-4 |
 | top's own logic | about 13,000 cells | 20,912 cells after its tree (with clock, repair and port buffers and scan), 2 SRAMs | top-route-2 |
 | outline | about 4:1, tiles in two rows of eight | 936.8 x 232.2 um, 99.09 um tiles | top-place-4 |
@@ -53,10 +59,10 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | scan shift, top | top as routed (top-route-4, netlist after global routing), signed-off tile in every copy | pass: 18 chains of 167 to 4,506 flops (tiles included) through all 16 tiles, 71,261 flops |
 | four-state reset, tile | tile after its ECO | pass: `lane_out` and `stream_error` known and zero |
 | four-state reset, top | same top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
-| flat timing | signed-off tile (txdfe_tile-5) in all 16 copies, top after global route (top-route-5) with placement estimates | setup -257.3 ps, TNS -596.0 ps, all on the reset to tiles 14, 12, 10 and 15; hold +33.3 ps at SS, +8.9 ps at FF |
-| insertion and skew | same | 599.9 ps and 60.5 ps against 590 and 100; tile trees up to 252.4 ps; top tree 313.5 ps with 1.8 ps between tiles; port strips 22.2 ps, loaders 28.3 ps and SRAMs 52.7 ps from the tile flops' mean against 30 |
-| Vt mix and TT leakage | signed-off tile, top after global route | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 11.0% SLVT, 65.3% RVT, 304.7 uW of which the SRAMs 257.8 uW; whole block 1.88 mW |
-| utilization | signed-off tile, top after global route | tile 60.2%, top 5.4% of the core less macros |
+| flat timing | signed-off tile (txdfe_tile-5) in all 16 copies, routed top (top-route-6) with the extracted parasitics of txdfe_top-1 | fail: setup -75.4 ps at SS (radio 1's write data), the reset to tile 15 -10.0 ps; hold -28.5 ps at SS and -25.6 ps at FF (modem inputs into the port-in strip; at FF also -20.0 ps inside `u_cross.answer`), -2.7 ps across a tile boundary at FF; setup at FF +174.3 ps |
+| insertion and skew | same | fail: 578.0 ps and 92.3 ps at SS against 590 and 100 (419.2 and 80.7 ps at FF); tile trees up to 254.7 ps against 230; top tree 326.3 ps with 51.9 ps between tiles against 20; port strips 44.8 ps, loaders 39.4 ps and SRAMs 42.6 ps from the tile flops' mean against 30 |
+| Vt mix and TT leakage | signed-off tile, routed top (txdfe_top-1) | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 11.4% SLVT, 62.8% RVT of 20,574 cells, 305.6 uW; whole block 1.88 mW |
+| utilization | signed-off tile, routed top (txdfe_top-1) | tile 60.2%, top 5.4% of the core less macros (3,056 um2 of cells) |
 
 ## What is closed and what is open
 
@@ -71,35 +77,40 @@ Closed:
 * The tile from RTL to GDS and signed off: clock tree, routing, an ECO stage on the routed database, and its LEF and
   Liberty views at SS, TT and FF, each written in a session of one corner.
 * The top's hand-placed clock tree (trunk, tile H-tree and register H-tree, balanced to the tile flops' mean).
+* The top from RTL to GDS, routed clean (top-route-6), with its `signoff run` in full (txdfe_top-1, verdict above),
+  and its LEF and Liberty views at SS, TT and FF, each written in a session of one corner.
 * Our own checks: scan shift simulation of every chain, the four-state reset check in Icarus, flat timing, insertion
   delay and skew, Vt mix and leakage, and utilization, each shown failing on a bad input.
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top's closure. Its first detailed routing (top-route-2) did not converge, because the APB, NCO and loader
-  logic was packed into the middle channel under both H-trees and the scan chains hopped between gated branches, so
-  that hold repair crowded the same spot. At placement density 0.35, with chains grouped by clock net and the top's
-  own repair after global routing, it routed clean in 195 minutes (top-route-4). The database of that run was lost
-  with its machine; the rebuild on the changed RTL (top-route-5, runs/2026-12-21-rebuild.rst) reached global route
-  with no overflow and detailed routing down to 5 violations at 90% of its fifth pass (17:01), before fill and GDS.
-  The top's `signoff run`, its ECO on the routed database and the own checks on its extracted parasitics are still to
-  run.
-* Flat timing misses setup by up to 257.3 ps on placement estimates, all on the reset register
-  ``u_reset.tile_rst_n``, which sits at the west end and drives the ``rst_q`` register of every tile across the die.
-  The first pass also missed on the swap (``g_radio[1].u_cfg_pipe.out_swap``), which reaches clock-gate enables
-  inside the tile with no flop on entry, against the interface's rule that every tile input is registered on entry.
-  The RTL change this calls for is a register stage per column for reset and configuration, and a registered swap in
-  the tile (after the freeze, with this reason).
-* Clock insertion over both levels: 599.9 ps against 590 ps on estimates, with the tile's tree up to 252.4 ps against
-  its 230 ps share. The SRAMs' clock pins sit 52.7 ps from the tile flops' mean against 30 ps.
-* The modem port registers need 50 to 70 ps of hold delay each against budgets at the mean clock arrival; the repair
-  after the tree put 2,332 hold buffers on them in top-route-5.
+* The top's closure. Routed clean to GDS on the RTL of commit b707704 (top-route-6, 2 h 38 min of detailed routing on
+  14 threads), its first full `signoff run` (txdfe_top-1) fails on slack (setup -75.4 ps on radio 1's write data;
+  hold -38.0 ps at SS and -36.6 ps at FF on modem input registers), electrical (the unbuffered `scan_mode` net at
+  1.93 ns of slew), clocks (port skew 50.7 ps against 46.9 ps, loader clock slew 79.9 ps against 60 ps at TT) and
+  IR drop (3.36% and 3.98% against the top's 2%); DRC and LVS pass. The run was made without `--record`, so
+  the top has no row in runs/signoff.csv yet (the record check). Equivalence and the RTL check failed on the tiles'
+  scan_in pins, which the stitching drives; that is now declared under [[inserted]], and both pass on the same
+  database (txdfe_top-1b).
+* The top's ECO on the routed database. Its repair on top-route-6 (57 slew buffers, 2 Vt swaps, 69 hold buffers,
+  setup +6.2 ps in the flow's view) left 275 nets to reroute, and the router's first pass over the whole top stood at
+  10% after 41 minutes on 3 threads (482 violations); it was stopped, and the routed database is unchanged. The next
+  round runs on 14 threads, lifts the case analysis on `scan_mode` for the slew repair, and repairs hold against
+  sign-off's reference register.
+* The top's clock tree as routed: the tile taps spread over 51.9 ps (limit 20 ps), the tile trees reach 254.7 ps
+  (share 230 ps), and the port strips, loaders and SRAMs sit 39 to 45 ps from the tile flops' mean (limit 30 ps),
+  though insertion (578.0 ps) and skew (92.3 ps) meet their limits. The H-trees were balanced on the one-layer
+  estimate; they need balancing on routed or layer-assigned wires.
+* The reset to the far tiles: -257.3 ps on placement estimates, -10.0 ps to tile 15 as routed. A register stage per
+  column for reset and configuration, and a registered swap in the tile (the swap reaches clock-gate enables in the
+  tile with no flop on entry, against the interface's rule), remain the RTL changes on the list.
+* The modem port registers: 2,332 hold buffers after the tree, set against the flow's reference register, while
+  sign-off's reference (a DAC strip register) is clocked 60 ps earlier at FF, so 63 to 136 of them still miss.
 * The tile's configuration port carries bits 63 to 48, which the tile never reads; sign-off lists them under
   ``[[allow]]``.
-* The top's LEF and Liberty views.
 * Leakage recovery to the Vt mix on the closed databases has not been run.
 * The APB slave, NCO registers and loaders sit in the middle channel rather than in the west and east ends, spread
-  along columns 0 to 3 at density 0.35.
+  along columns 0 to 3 at density 0.35; the middle channel over those columns is the congested part of the top.
 
 ## RTL freeze
 
