@@ -148,6 +148,13 @@ tile taps spread over 51.9 ps against 20 ps, and the register strips, loaders an
 flops' mean against 30 ps: the hand-placed H-trees were balanced on the estimate of one signal layer, and the
 routed layers differ between the long trunk segments.
 
+Our other own checks on the routed top: the scan shift simulation (``make scan-shift-top``) passes all 18 chains,
+of 320 to 4,589 flops with the tiles' chains included (71,325 flops, 9,242 shift cycles, 577 s); the four-state reset
+check (``make x-check-top``) passes, with the DAC lanes known and zero from the 6th clk cycle and the APB outputs known
+from the 3rd pclk cycle; Vt mix and TT leakage (``make vt-leakage``) give the top 11.4% SLVT and 62.8% RVT of 20,574
+cells and 305.6 uW; utilization (``make utilization``) 5.4% of the core less macros. The top's LEF and its Liberty
+views at SS, TT and FF were written from the routed database, one corner a session (flow/scripts/abstract.tcl).
+
 ECO on the routed top
 ---------------------
 

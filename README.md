@@ -41,7 +41,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile within its 1.0% (fed over its M5 pins) | txdfe_tile-4 |
 | | | top 3.36% on VDD (at tile 9), 3.98% on VSS (at radio 1's SRAM), fed at the bumps | txdfe_top-1 |
 | tile size | about 28,000 cells | 40,320 cells with the tree, 5,657 um2 of cells, 60.2% utilization | txdfe_tile-4 |
-| top's own logic | about 13,000 cells | 20,912 cells after its tree (with clock, repair and port buffers and scan), 2 SRAMs | top-route-2 |
+| top's own logic | about 13,000 cells | 12,175 cells synthesised; 20,574 cells as routed (with clock, repair, hold and port buffers and scan), 3,056 um2, 2 SRAMs | txdfe_top-1 |
 | outline | about 4:1, tiles in two rows of eight | 936.8 x 232.2 um, 99.09 um tiles | top-place-4 |
 
 The tile's full run txdfe_tile-4 says SIGNOFF PASS: 26 checks pass in both modes at every corner, among them
@@ -56,9 +56,9 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | check | database | result |
 |---|---|---|
 | scan shift, tile | tile after its ECO (tile-eco-3) | pass: chains of 2,105 and 2,104 flops, every bit at its cycle and polarity |
-| scan shift, top | top as routed (top-route-4, netlist after global routing), signed-off tile in every copy | pass: 18 chains of 167 to 4,506 flops (tiles included) through all 16 tiles, 71,261 flops |
+| scan shift, top | routed top (top-route-6, 6_final), signed-off tile in every copy | pass: 18 chains of 320 to 4,589 flops (tiles included) through all 16 tiles, 71,325 flops, 9,242 shift cycles |
 | four-state reset, tile | tile after its ECO | pass: `lane_out` and `stream_error` known and zero |
-| four-state reset, top | same top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
+| four-state reset, top | same routed top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
 | flat timing | signed-off tile (txdfe_tile-5) in all 16 copies, routed top (top-route-6) with the extracted parasitics of txdfe_top-1 | fail: setup -75.4 ps at SS (radio 1's write data), the reset to tile 15 -10.0 ps; hold -28.5 ps at SS and -25.6 ps at FF (modem inputs into the port-in strip; at FF also -20.0 ps inside `u_cross.answer`), -2.7 ps across a tile boundary at FF; setup at FF +174.3 ps |
 | insertion and skew | same | fail: 578.0 ps and 92.3 ps at SS against 590 and 100 (419.2 and 80.7 ps at FF); tile trees up to 254.7 ps against 230; top tree 326.3 ps with 51.9 ps between tiles against 20; port strips 44.8 ps, loaders 39.4 ps and SRAMs 42.6 ps from the tile flops' mean against 30 |
 | Vt mix and TT leakage | signed-off tile, routed top (txdfe_top-1) | tile 19.5% SLVT, 75.2% RVT, 98.2 uW; top 11.4% SLVT, 62.8% RVT of 20,574 cells, 305.6 uW; whole block 1.88 mW |
