@@ -39,7 +39,7 @@ Sign-off run txdfe_top-1
 ``signoff run signoff/txdfe_top.toml -D top=<copy of the routed results> -j 12``, on a copy of the routed database,
 GDS and synthesised netlist, so that the ECO below could rewrite the flow's results beside it. Verdict:
 ``SIGNOFF FAIL txdfe_top (not signed off): 23 passed; failed: equiv, rtl, ir, slack, clocks, electrical, record; not
-applicable: frozen, antenna, rebuilt, faults``, after 81 minutes on 12 jobs, 77 of them in drc.
+applicable: frozen, antenna, rebuilt, faults``, after 78 minutes on 12 jobs, 77 of them in drc.
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +49,13 @@ applicable: frozen, antenna, rebuilt, faults``, after 81 minutes on 12 jobs, 77 
      - figure and cause
    * - lock, size, structure, placement, design, parasitics, corners, crossings, grid, exceptions, constrained, macros, sdc, routing, levels, goals
      - pass
-     - 
+     - as listed by the run
    * - bench, coverage, mutants, gatesim, power
      - pass
      - bench 14 of 14, coverage 3 of 3, mutants 2 of 2, gatesim 20 of 20; power 273.68 mW on the workload, with each tile at the 15.07 mW of its own run
    * - lvs
      - pass
-     - 7 of 7 items, the tiles and SRAMs as their LEF pins
+     - 7 of 7 items; the command traces the GDS's metal and vias to the cells' pins (the kit has no LVS deck), the tiles to their pins and not inside, the SRAMs as their LEF pins
    * - drc
      - pass
      - 3 of 3 items on 452 of the die's 2,256 windows (the command's draw); 230,817 markers in 19 rules that stock blocks break too are not judged

@@ -35,6 +35,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-21-top-route-5,2026-12-21,txdfe_top,5_2_route,-42.7,-64.4,-33.4,0,,,,b707704,GRT repair 59 buffers (figures on GRT parasitics); flat on estimates setup -257.3 (reset to tile 14) hold +33.3 SS +8.9 FF; DRT 8620/1292/714/42 then 5 at 90% of pass 5 (no final DRC count); no fill or GDS
 2026-12-21-top-route-6,2026-12-21,txdfe_top,6_final,-75.5,-141.5,-21.0,0,0,,20574,b707704,detailed routing from top-route-5's global route on 14 threads: clean after 5 passes in 158 min (8620/1292/714/42/0); fill and GDS; figures from the flow's final report
 2026-12-21-top-eco-1,2026-12-21,txdfe_top,7_eco,,,,,,,,b707704,repair 57 slew buffers and 2 Vt swaps and 69 hold buffers; 275 nets to reroute; router at 10% of its first pass after 41 min on 3 threads (482 violations); stopped with the routed database unchanged
-2026-12-21-signoff-txdfe_top-1,2026-12-21,txdfe_top,signoff,-75.4,,-38.0,,0,3056,20574,b707704,SIGNOFF FAIL: 23 passed; fail slack electrical clocks ir equiv rtl; record in error (run without --record); drc on 452 of 2256 windows; 81 min at -j12
+2026-12-21-signoff-txdfe_top-1,2026-12-21,txdfe_top,signoff,-75.4,,-38.0,,0,3056,20574,b707704,SIGNOFF FAIL: 23 passed; fail slack electrical clocks ir equiv rtl; record in error (run without --record); drc on 452 of 2256 windows; 78 min at -j12
 2026-12-21-signoff-txdfe_top-1b,2026-12-21,txdfe_top,signoff,,,,,,,,b707704 with 626a802,--only equiv rtl on the same database with the tiles' scan_in pins under [[inserted]]: both pass
 2026-12-21-signoff-txdfe_top-1c,2026-12-21,txdfe_top,signoff,,,,,,,,b707704 with 626a802,--only gatesim on the same database with the same configuration: 20 of 20 pass
