@@ -16,8 +16,9 @@ checkout with the same figures, txdfe_tile-5) and its views are written for the 
 routed clean to GDS (top-route-6) and its first full `signoff run` (txdfe_top-1, runs/2026-12-21-top-route-6.rst)
 says SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, routing, power, the bench, gate-level simulation,
 coverage and mutants, and six fail (slack, electrical, clocks, IR drop, equivalence and the RTL check), with the
-record check in error for want of a recorded row. Each of its misses stands in signoff/pending with its figure and cause. The RTL is frozen (see
-below). The figures below name the run that made them.
+record check in error for want of a recorded row. Equivalence and the RTL check pass on the same database once the
+configuration declares the tiles' scan_in pins, which the stitching drives (txdfe_top-1b); every other miss stands in
+signoff/pending with its figure and cause. The RTL is frozen (see below). The figures below name the run that made them.
 
 ## Targets and results
 
