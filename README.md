@@ -152,8 +152,9 @@ tile through global placement in its CI variant, holds it to the floorplan and s
 `signoff run --early` on the placed tile and on the top's synthesized netlist.
 
 On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 21 seconds at commit 9f3efad (8 cores for the
-flow and 6 for signoff, side by side), and in 68 minutes at commit b707704, which changed the top's RTL, run at the
-lowest priority beside a 14-thread routing run; later commits change only documents and run records.
+flow and 6 for signoff, side by side), in 68 minutes at commit b707704, which changed the top's RTL, run at the
+lowest priority beside a 14-thread routing run, and in 16 minutes 50 seconds at commit 03dd34c, which changed the
+top's sign-off configuration and pending rows; later commits change only documents and run records.
 
 Other targets:
 
