@@ -94,7 +94,7 @@ Open (signoff/pending lists each miss with its figure):
   scan_in pins, which the stitching drives; that is now declared under [[inserted]], and both pass on the same
   database (txdfe_top-1b).
 * The top's ECO on the routed database. Its repair on top-route-6 (57 slew buffers, 2 Vt swaps, 69 hold buffers,
-  setup +6.2 ps in the flow's view) left 275 nets to reroute, and the router's first pass over the whole top stood at
+  setup +6.2 ps in the repair's own estimate, with wire-load models on the changed nets) left 275 nets to reroute, and the router's first pass over the whole top stood at
   10% after 41 minutes on 3 threads (482 violations); it was stopped, and the routed database is unchanged. The next
   round runs on 14 threads, lifts the case analysis on `scan_mode` for the slew repair, and repairs hold against
   sign-off's reference register.
