@@ -9,7 +9,7 @@ ASAP7_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 TILE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/txdfe_tile.json'))['files']))")
 
 .PHONY: model-check taps-check taps-check-fails vectors-check tile-vectors tile-vectors-fails \
-	signoff-top-function signoff-tile-function bench-limits-fail config-timing ci ci-verify ci-layout
+	signoff-top-function signoff-tile-function bench-limits-fail config-timing multicycle-claim-fails ci ci-verify ci-layout
 
 model-check: taps-check taps-check-fails vectors-check
 	$(PYTHON) model/test_model.py
@@ -100,9 +100,22 @@ $(CONFIG_TIMING): $(BENCH_FILES) sim/fakeram_256x64.v tests/config_timing_tb.sv
 		tests/config_timing_tb.sv >$(VERIFY)/config_timing/build.log 2>&1 \
 		|| { tail -30 $(VERIFY)/config_timing/build.log; exit 1; }
 
+# The multicycle claim on the radio SRAMs' access registers, as the top's SDC gives it.
+MULTICYCLE_CLAIM := $(shell sed -n 's/^ *set_multicycle_path \([0-9]*\) -setup .*command_held.*/\1/p' flow/sdc/txdfe_top.sdc)
+
 config-timing: $(CONFIG_TIMING)
-	for name in $(CONFIG_TIMING_RUNS); do $< +test=$$name >$(VERIFY)/config_timing/$$name.log 2>&1 \
-		|| { tail -20 $(VERIFY)/config_timing/$$name.log; exit 1; }; done
+	test -n "$(MULTICYCLE_CLAIM)" || { echo "config-timing: no multicycle claim found in flow/sdc/txdfe_top.sdc"; exit 1; }
+	for name in $(CONFIG_TIMING_RUNS); do $< +test=$$name +multicycle_claim=$(MULTICYCLE_CLAIM) \
+		>$(VERIFY)/config_timing/$$name.log 2>&1 || { tail -20 $(VERIFY)/config_timing/$$name.log; exit 1; }; done
+	grep "^multicycle claim" $(VERIFY)/config_timing/sram.log
+
+# The held command changes three edges before the access registers load, so a
+# claim of four cycles must fail.
+multicycle-claim-fails: $(CONFIG_TIMING)
+	! $< +test=sram +multicycle_claim=4 >$(VERIFY)/config_timing/sram_claim4.log 2>&1
+	grep -q "FAIL.*multicycle claim 4: radio 0's access registers load 3 edges after" $(VERIFY)/config_timing/sram_claim4.log
+	grep -q "FAIL.*multicycle claim 4: radio 1's access registers load 3 edges after" $(VERIFY)/config_timing/sram_claim4.log
+	$< +test=sram +multicycle_claim=3 >$(VERIFY)/config_timing/sram_claim3.log 2>&1
 
 # ============================================================================
 # CONTINUOUS INTEGRATION
@@ -110,7 +123,7 @@ config-timing: $(CONFIG_TIMING)
 
 # Checks on sources and the flow through global placement run side by side:
 # signoff takes SIGNOFF_CORES and the flow NUM_CORES.
-ci-verify: model-check tile-vectors tile-vectors-fails bench-limits-fail config-timing signoff-top-function \
+ci-verify: model-check tile-vectors tile-vectors-fails bench-limits-fail config-timing multicycle-claim-fails signoff-top-function \
 	signoff-tile-function
 
 ci-layout: ci-flow

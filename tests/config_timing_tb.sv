@@ -685,6 +685,32 @@ module config_timing_tb;
     end
   end
 
+  // MULTICYCLE CLAIM ON THE SRAM ACCESS REGISTERS
+  // The top's SDC gives the paths from u_cross.command_held to each radio's
+  // access_*_q registers MULTICYCLE_CLAIM cycles of setup. Those registers load at
+  // an edge where access_q is high; the held command must then have stayed
+  // unchanged over the claim's last MULTICYCLE_CLAIM - 1 edges. The claim is read
+  // from the SDC by make (+multicycle_claim=N).
+  int multicycle_claim = 0;
+  int multicycle_captures [RADIOS];
+  logic [127:0] held_history [$];          // value after each edge, newest first (79 bits used)
+
+  always @(posedge clk) begin
+    for (int r = 0; r < RADIOS; r++) begin
+      if (multicycle_claim > 1 && held_history.size() >= multicycle_claim - 1 &&
+          (r == 0 ? dut.g_radio[0].u_coef_ram.access_q : dut.g_radio[1].u_coef_ram.access_q)) begin
+        multicycle_captures[r]++;
+        for (int k = 0; k < multicycle_claim - 1; k++) begin
+          check(128'(dut.u_cross.command_held) == held_history[k],
+                $sformatf("multicycle claim %0d: radio %0d's access registers load %0d edges after command_held changed",
+                          multicycle_claim, r, k + 1));
+        end
+      end
+    end
+    held_history.push_front(128'(dut.u_cross.command_held));
+    if (held_history.size() > 8) void'(held_history.pop_back());
+  end
+
   task automatic test_sram();
     int base;
     int fastest;
@@ -728,11 +754,18 @@ module config_timing_tb;
     $display("SRAM access pulse to access_done: %0d to %0d cycles over %0d accesses", fastest, slowest,
              access_cycles[0].size());
     wait_until(base + 9100);
+    for (int r = 0; r < RADIOS; r++) begin
+      $display("multicycle claim %0d: radio %0d's access registers loaded %0d times", multicycle_claim, r,
+               multicycle_captures[r]);
+      check(multicycle_claim == 0 || multicycle_captures[r] > 0,
+            $sformatf("multicycle claim: radio %0d's access registers never loaded", r));
+    end
   endtask
 
   // WATCHDOG AND RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("multicycle_claim=%d", multicycle_claim));
     for (int n = 0; n < HORIZON; n++) begin
       reset_map[n] = 1'b0;
       for (int r = 0; r < RADIOS; r++) start_map[r][n] = 1'b0;

@@ -108,6 +108,23 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# RADIO SRAM ACCESS REGISTERS
+# u_cross.command_held loads at the edge where a command arrives, with
+# command_valid. u_command registers the access pulse at the next edge, each
+# radio's u_coef_ram registers it again (access_q), and only at the edge after
+# that do its access registers (write flag, address, write data) load on their
+# gated clock: three cycles after command_held changed. command_held changes
+# again only after the access has completed and the acknowledge has crossed to
+# pclk and back. Radio 1's registers stand beside its SRAM at the east end, a
+# die's width from the crossing, so two of the three cycles are claimed.
+# tests/config_timing_tb.sv checks the claim at every load of either radio's
+# access registers (make config-timing), and fails at a claim of four.
+if {$mode eq "func"} {
+    set_multicycle_path 2 -setup -from [get_cells u_cross.command_held*] -to [get_cells {g_radio?*?.u_coef_ram.access_*_q*}]
+    # Hold stays at the launch edge, as for a single-cycle path.
+    set_multicycle_path 1 -hold -from [get_cells u_cross.command_held*] -to [get_cells {g_radio?*?.u_coef_ram.access_*_q*}]
+}
+
 # SCAN PORTS
 # Chains 0 to 16 hold clk flops and the last chain holds the pclk flops. In shift
 # the tester's period is 5 ns and the chains leave 40% of it on each side.
