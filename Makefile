@@ -163,14 +163,36 @@ top-route: top-cts
 	$(TOP) route
 
 # As at the tile, the last violations are fixed by an ECO on the routed top.
+# Its repair stops at the edited database (ECO_ROUTE = bounded in the top's
+# config), the changed nets are routed in a copy with all other wiring held,
+# and the check stage puts fill back and replaces 6_1_fill.odb only when the
+# result passes.
 top-final: top-route
 	$(TOP) finish
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco.done
 
-$(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb flow/scripts/eco.tcl
+$(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.py
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=7_eco_route \
+		ECO_STAGE=route
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=7_eco_check \
+		ECO_STAGE=check
 	$(TOP) do-6_report do-gds
 	touch $@
+
+# Shows the check stage failing on a routed ECO database with one open, one
+# short and one held net rewritten. Each check must count its own fault, and
+# the stage must end on FAIL, not on a check that could not run.
+.PHONY: top-eco-check-fails
+top-eco-check-fails:
+	openroad -python -no_splash -exit tests/cases/eco_route_damage.py \
+		$(TOP_RESULTS)/7_2_eco_route.odb $(TOP_RESULTS)/7_1_eco_edit.odb $(TOP_RESULTS)/7_9_eco_damaged.odb
+	cp $(TOP_RESULTS)/7_2_eco_route_released.txt $(TOP_RESULTS)/7_9_eco_damaged_released.txt
+	! $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=7_eco_check_fails \
+		ECO_STAGE=check ECO_ROUTED_DB=$(TOP_RESULTS)/7_9_eco_damaged.odb \
+		ECO_CHECKED_DB=$(TOP_RESULTS)/7_9_eco_damaged_fill.odb ECO_FINAL_DB=$(TOP_RESULTS)/7_9_eco_damaged_final.odb
+	grep -E "FAIL: 1 held nets altered, 0 unrouted, 1 open, [0-9]+ new violations \([1-9][0-9]* of a class" \
+		$(TOP_WORK)/logs/asap7/txdfe_top/$(VARIANT)/7_eco_check_fails.log
 
 top-final-picture:
 	$(call layout_picture,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/txdfe_top_final.png)

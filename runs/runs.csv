@@ -38,3 +38,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-21-signoff-txdfe_top-1,2026-12-21,txdfe_top,signoff,-75.4,,-38.0,,0,3056,20574,b707704,SIGNOFF FAIL: 23 passed; fail slack electrical clocks ir equiv rtl; record in error (run without --record); drc on 452 of 2256 windows; 78 min at -j12
 2026-12-21-signoff-txdfe_top-1b,2026-12-21,txdfe_top,signoff,,,,,,,,b707704 with 626a802,--only equiv rtl on the same database with the tiles' scan_in pins under [[inserted]]: both pass
 2026-12-21-signoff-txdfe_top-1c,2026-12-21,txdfe_top,signoff,,,,,,,,b707704 with 626a802,--only gatesim on the same database with the same configuration: 20 of 20 pass
+2026-12-22-eco-route-1,2026-12-22,txdfe_top,7_eco,,,,,23,,,4a55472 uncommitted,bounded ECO route of top-eco-1's edit (275 nets) on a copy of top-route-6; held nets in a violation kept routed; 85 min in 4 rounds on 8 threads; 3 shorts left over pins; 23 held nets released (5 clock); check FAIL (23 new checker markers)
+2026-12-22-eco-route-2,2026-12-22,txdfe_top,7_eco,,,,,21,,,4a55472 uncommitted,as eco-route-1 with held nets over pins released; 83 min in 4 rounds; 0 router violations; 26 released (5 clock); check PASS (21 new markers of classes the routed top has)
+2026-12-22-eco-route-3,2026-12-22,txdfe_top,7_eco,,,,,29,,,4a55472 uncommitted,as eco-route-2 with clock and rule nets always held; 61 min in 4 rounds; 20 released (0 clock); check PASS (29 new markers); its database shows the checks failing on an open a short and an altered net
+2026-12-22-eco-route-4,2026-12-22,txdfe_top,7_eco,,,,,25,,,4a55472 uncommitted,script as in flow/scripts: as eco-route-3 with a stop when a round gains nothing; 51 min in 3 rounds on 8 threads at load 7 to 29; 18 released (0 clock); 22147 held nets equal to top-route-6; 0 open; check PASS in 12 min (25 new checker markers: 21 corner spacing; 0 of a new class)

@@ -30,16 +30,20 @@ set before [eco_state]
 
 # REPAIR
 # The incremental global route starts before any edit, so that it routes the
-# nets that repair creates. Slew and capacitance come first, with margin, since
-# the fast corner's Liberty limits are the tighter ones, then setup. Hold is
-# repaired only where it misses, because the flow's margin would add hundreds
-# of buffers to a routed block that meets hold.
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-} else {
-    source $::env(PLATFORM_DIR)/fastroute.tcl
+# nets that repair creates. The bounded route makes its own global route of
+# the changed nets and needs none here. Slew and capacitance come first, with
+# margin, since the fast corner's Liberty limits are the tighter ones, then
+# setup. Hold is repaired only where it misses, because the flow's margin would
+# add hundreds of buffers to a routed block that meets hold.
+set bounded_route [env_var_equals ECO_ROUTE bounded]
+if {!$bounded_route} {
+    if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    } else {
+        source $::env(PLATFORM_DIR)/fastroute.tcl
+    }
+    global_route -start_incremental
 }
-global_route -start_incremental
 remove_fillers
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp
@@ -71,13 +75,22 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 30 -verbose 1
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# ROUTE
+# On the top the router's first passes cover the whole die even for a few
+# hundred open nets, so the edited database is handed to eco_route.py, which
+# routes only the open nets in a copy where all other wiring is fixed metal.
+if {$bounded_route} {
+    orfs_write_db $::env(RESULTS_DIR)/7_1_eco_edit.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 30 -verbose 1
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}

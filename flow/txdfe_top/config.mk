@@ -93,3 +93,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_repair.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
+
+# ECO
+# A plain detailed_route reruns its first passes over the whole die for a few
+# hundred changed nets (10% of the first pass in 41 minutes on 3 threads), so
+# the top routes only the changed nets, with all other wiring held.
+export ECO_ROUTE = bounded
