@@ -56,3 +56,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-22-signoff-txdfe_top-early-r2,2026-12-22,txdfe_top,signoff,,,,,,,,top-route-7's global route,--early: lock placement exceptions constrained sdc pass (23134 timed endpoints); --only ir cannot run before detailed routing (extraction found no routed net)
 2026-12-22-tile-leakage-r2,2026-12-22,txdfe_tile,7_leakage,6.2,,9.9,,,5617,39977,tile RTL of 92336ca with ab8676c's scripts,recovery on the rebuilt tile (txdfe_tile-6): 5379 cells changed, 355 taken back in the check; 35 min on 4 threads
 2026-12-22-signoff-txdfe_tile_leakage-2,2026-12-22,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,tile RTL of 92336ca with d25a454's targets,SIGNOFF PASS: 28 passed; goals 5 of 5 (power 14.72 mW below 14.97; leakage 0.049 mW below 0.089; setup and hold no worse); Vt 15.8% to 5.7% SLVT and 84.05 to 46.17 uW at TT; recorded; 29 min at -j10
+2026-12-22-eco-route-1,2026-12-22,txdfe_top,7_eco,,,,,23,,,4a55472 uncommitted,bounded ECO route of top-eco-1's edit (275 nets) on a copy of top-route-6; held nets in a violation kept routed; 85 min in 4 rounds on 8 threads; 3 shorts left over pins; 23 held nets released (5 clock); check FAIL (23 new checker markers)
+2026-12-22-eco-route-2,2026-12-22,txdfe_top,7_eco,,,,,21,,,4a55472 uncommitted,as eco-route-1 with held nets over pins released; 83 min in 4 rounds; 0 router violations; 26 released (5 clock); check PASS (21 new markers of classes the routed top has)
+2026-12-22-eco-route-3,2026-12-22,txdfe_top,7_eco,,,,,29,,,4a55472 uncommitted,as eco-route-2 with clock and rule nets always held; 61 min in 4 rounds; 20 released (0 clock); check PASS (29 new markers); its database shows the checks failing on an open a short and an altered net
+2026-12-22-eco-route-4,2026-12-22,txdfe_top,7_eco,,,,,25,,,4a55472 uncommitted,script as in flow/scripts: as eco-route-3 with a stop when a round gains nothing; 51 min in 3 rounds on 8 threads at load 7 to 29; 18 released (0 clock); 22147 held nets equal to top-route-6; 0 open; check PASS in 12 min (25 new checker markers: 21 corner spacing; 0 of a new class)
