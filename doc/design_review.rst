@@ -132,7 +132,12 @@ the loader.
      - Both paths are now register to register with no logic. They are judged on the changed top's timing after
        placement and global routing, before the change is counted as their fix.
      - the changed top at global route (run top-route-7): the reset to column 7's stage meets (+13.4 ps before the
-       hold sessions), radio 1's write data misses by 19.0 ps at SS as a one-cycle wire, still open
+       hold sessions), radio 1's write data misses by 19.0 ps at SS as a one-cycle wire. The held command is stable
+       for three cycles before the access registers load (loaded with ``command_valid``, access pulse registered in
+       ``u_command`` and again as ``access_q``), so the top's SDC gives these paths two cycles of setup in func, with
+       its reason beside it. ``make config-timing`` checks the claim at every load of either radio's access
+       registers, and ``make multicycle-claim-fails`` shows a claim of four failing. On top-route-7's database the
+       worst setup slack at SS then reads -1.1 ps, on a scan-in path of the flow's reading.
    * - R18
      - The swap is registered on entry, but the strobe (``sample_in[24]``), ``cfg_valid`` and ``cfg_addr`` still
        reach clock-gate enables in the tile in their arrival cycle, so the rule that every tile input is registered on
