@@ -29,8 +29,9 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 
 | target (specification) | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca) |
+| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from a clean rebuild in txdfe_tile-7 (5211a3f) |
 | | | top after global routing, flow's estimate: -19.0 ps at SS on one endpoint, radio 1's write data (`u_cross.command_held` to `g_radio[1].u_coef_ram.access_data_q`, a one-cycle wire across the die) | top-route-7 (RTL of 7f93cc9, flow of 3bc5bc5 and the hold sessions of ab8676c) |
+| | | the same database read with the radio SRAM access registers as a two-cycle path (the top SDC's multicycle, checked by the configuration-timing bench at every load): -1.06 ps at SS on `u_port_in.puncture_index[6]` | top-route-7's database with the SDC of 24a9dbd |
 | | | top as routed on the RTL before the column stages: -75.4 ps on 4 endpoints (radio 1's write data); flat -75.4 ps and -10.0 ps on the reset to tile 15 | txdfe_top-1, flat-timing on top-route-6 (b707704) |
 | hold at SS and FF | >= 0 | tile +9.9 ps (signed off) | txdfe_tile-6 |
 | | | top after global routing, each corner in a session of its own: +38.0 ps at SS, +22.9 ps at TT, +10.0 ps at FF (margin 10 ps) | top-route-7 |
@@ -104,18 +105,27 @@ Open (signoff/pending lists each miss with its figure):
   now buffers `scan_mode`, repairs hold in one session per corner against sign-off's reference register, and builds
   the new grid; none of this is yet shown by a sign-off run. The top has no row in runs/signoff.csv (the record
   check) until a full run with `--record`.
-* Radio 1's coefficient write data still crosses the die in one cycle from `u_cross.command_held` to the register
-  beside SRAM 1, now with no logic on the way (-19.0 ps after global routing and repair, top-route-7). Holding radio
+* The top's detailed route on this floorplan does not converge in time: top-route-8 left 12,329 violations after its
+  first pass (top-route-6: 8,620) and 210 after its tenth, 3 h 47 min on 12 threads, and was lost with its build
+  machine before the congestion and routing pictures were written (runs/2026-12-22-top-route-8.rst). The cause
+  among the new grid's M6 straps over the tiles and the longer wires out of the west end's region is not yet read.
+* Radio 1's coefficient write data crosses the die from `u_cross.command_held` to the register beside SRAM 1, now
+  with no logic on the way, and the top SDC gives it two cycles of setup: the access registers load three cycles
+  after the held command, which the configuration-timing bench checks at every load of either radio (a claim of four
+  fails there). Read so, the worst setup on top-route-7's global route is -1.06 ps at SS (-19.0 ps in one cycle). Holding radio
   1's loader and SRAM wrapper in the east end, as the plan wants, needs a register stage on their answers to the APB
   crossing and on the NCO words into the loader: with them in the east end those paths missed by up to 173 ps at
   placement (runs/2026-12-22-top-regions-trial.rst).
-* The top's ECO on the routed database: the router's passes over the whole die make it unbounded (10% of a first pass
-  after 41 minutes on 3 threads, top-eco-1). A bounded ECO that routes only the changed nets is not in the flow yet.
+* The top's ECO on the routed database is now bounded: it routes only the changed nets with all other wiring held
+  (eco-route-4 on top-route-6's edit: 51 min on 8 threads, its check passing, runs/2026-12-22-top-eco-route.rst). It
+  has not yet run on a top of this RTL.
 * The top's clock tree as routed: the tile taps spread over 51.9 ps (limit 20 ps) on the routed top of b707704,
   where the global route of the same tree shows 14.7 ps. Balancing on the global router's layers did not close it,
   and restricting the trunk to M6 and M7 stalled global routing (runs/2026-12-22-top-regions-trial.rst). It needs
   measuring and mending after detailed routing.
 * The tile's own tree at SS: 248.6 ps against its 230 ps share and 40.7 ps of skew against 40 (txdfe_tile-6).
+  The tile rebuilt from a clean build folder (tile-route-3) repeats tile-route-2's routing pass for pass, and its
+  abstract's slow session reads the tree at 211.5 to 254.3 ps, mean 238.0 ps.
 * Leakage recovery at the top. The rebuilt tile's recovery is signed off against targets from its own closed run
   (txdfe_tile_leakage-2: SIGNOFF PASS, power 14.72 mW below 14.97, leakage 0.049 mW below 0.089, setup and hold no
   worse). The top's (``make top-leakage``) waits for the closed top, and until then ``make vt-report`` fails on the
