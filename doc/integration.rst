@@ -581,7 +581,8 @@ The block is not signed off. The misses that matter at the block's boundary come
   been traced (2026-12-21-signoff-txdfe_top-1).
 * Radio 1's coefficient write data is a two-cycle path in the top SDC (section RADIO SRAM ACCESS REGISTERS), from
   ``u_cross.command_held`` to the access registers beside SRAM 1. A chip-level timing run must read the top SDC, or
-  carry the same multicycle, or it reports a miss of about 19 ps at SS that the design does not have.
+  carry the same multicycle, or it times the path in one cycle and reports a miss (-19.0 ps at SS on the global
+  route of 2026-12-22-top-route-7, where two cycles give the path its slack).
 * Setup of -75.4 ps at SS on radio 1's SRAM write-data register, and clock slew of 79.9 ps against 60 ps at TT on four
   clock pins of radio 0's loader (2026-12-21-signoff-txdfe_top-1).
 * The top's tree as routed. Its taps spread over 51.9 ps between tiles against 20 ps, the tile trees reach 254.7 ps

@@ -60,6 +60,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-22-eco-route-2,2026-12-22,txdfe_top,7_eco,,,,,21,,,4a55472 uncommitted,as eco-route-1 with held nets over pins released; 83 min in 4 rounds; 0 router violations; 26 released (5 clock); check PASS (21 new markers of classes the routed top has)
 2026-12-22-eco-route-3,2026-12-22,txdfe_top,7_eco,,,,,29,,,4a55472 uncommitted,as eco-route-2 with clock and rule nets always held; 61 min in 4 rounds; 20 released (0 clock); check PASS (29 new markers); its database shows the checks failing on an open a short and an altered net
 2026-12-22-eco-route-4,2026-12-22,txdfe_top,7_eco,,,,,25,,,4a55472 uncommitted,script as in flow/scripts: as eco-route-3 with a stop when a round gains nothing; 51 min in 3 rounds on 8 threads at load 7 to 29; 18 released (0 clock); 22147 held nets equal to top-route-6; 0 open; check PASS in 12 min (25 new checker markers: 21 corner spacing; 0 of a new class)
-2026-12-22-top-route-8,2026-12-22,txdfe_top,5_2_route,,,,0,210,,,RTL of 7f93cc9 with 24a9dbd's SDC,detailed routing from top-route-7's global route on 12 threads: 12329/3760/3038/842/695/539/411/308/296/210 violations after passes 0 to 9 (3 h 47 min); stopped when the build machine was replaced; nothing kept
+2026-12-22-top-route-8,2026-12-22,txdfe_top,5_2_route,,,,0,210,,,RTL of 7f93cc9 with 24a9dbd's SDC,detailed routing from top-route-7's global route on 12 threads: 12329/3760/3038/842/695/539/411/308/296/210 violations after passes 0 to 9 (3 h 47 min); pass 10 running at the last reading; the build machine was replaced after it and nothing was kept
 2026-12-22-tile-route-3,2026-12-22,txdfe_tile,6_final,6.2,0.0,5.6,0,0,,,5211a3f (tile RTL of 92336ca),rebuild of the tile from a clean build folder on a replaced machine (variant r3; 8 threads; no other runs): synthesis to abstracts in 42 min; detailed routing 10959/1296/836/23/3/3/0 in 21 min and 143957 um: the passes and wire of tile-route-2 to the violation and the micron; ECO found nothing; mean clock insertion 238.0 ps (211.5 to 254.3) from the abstract's slow session
 2026-12-22-signoff-txdfe_tile-7,2026-12-22,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,5211a3f (tile of tile-route-3),SIGNOFF PASS: 27 passed on the tile rebuilt from a clean build folder; the 15 recorded figures equal those of txdfe_tile-6 (runs/signoff.csv unchanged); 12 min at -j14
