@@ -66,11 +66,24 @@ top_spread [concat [lrange $punctures 7 13] [lindex $starts 1]] north \
 # CLOCK
 top_spread [port_bits clk] south $::env(TOP_CLOCK_X) $::env(TOP_CLOCK_X)
 
-# WEST: APB requests above SRAM 0, its clock, resets and responses below
+# WEST: APB requests above SRAM 0, its clock, resets and responses below.
+# They keep within TOP_APB_PIN_REACH um of the middle channel, where the west
+# end's logic is held (top_regions.tcl), or span the core's height if that is
+# not set. Spread over the whole edge, they drew the APB slave's cells to the
+# north and south edges of its region, where they packed, and 3,042 of the
+# 3,853 violations left after the detailed router's second pass lay in the
+# west end (run top-route-9).
+set apb_top [expr {$core_top - 2.0}]
+set apb_bottom [expr {$core_bottom + 2.0}]
+if {[info exists ::env(TOP_APB_PIN_REACH)] && $::env(TOP_APB_PIN_REACH) ne ""} {
+    set middle [expr {$::env(TOP_SRAM_Y) + 21.0}]
+    set apb_top [expr {min($apb_top, $middle + $::env(TOP_APB_PIN_REACH))}]
+    set apb_bottom [expr {max($apb_bottom, $middle - $::env(TOP_APB_PIN_REACH))}]
+}
 top_spread [concat [port_bits apb_psel] [port_bits apb_penable] [port_bits apb_pwrite] \
-    [port_bits apb_paddr] [port_bits apb_pwdata]] west [expr {$sram_top + 2.0}] [expr {$core_top - 2.0}]
+    [port_bits apb_paddr] [port_bits apb_pwdata]] west [expr {$sram_top + 2.0}] $apb_top
 top_spread [concat [port_bits apb_prdata] [port_bits apb_pslverr] [port_bits apb_pready] \
-    [port_bits rst_n] [port_bits presetn] [port_bits pclk]] west [expr {$core_bottom + 2.0}] [expr {$sram_bottom - 2.0}]
+    [port_bits rst_n] [port_bits presetn] [port_bits pclk]] west $apb_bottom [expr {$sram_bottom - 2.0}]
 
 # EAST: test, clear of SRAM 1
 top_spread [concat [port_bits scan_in] [port_bits scan_en]] east [expr {$sram_top + 2.0}] [expr {$core_top - 2.0}]

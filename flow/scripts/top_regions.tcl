@@ -5,6 +5,13 @@
 # 3, under both H-trees and the configuration buses, where routing congestion
 # peaked.
 #
+# The status block's sticky bits stay free as well. Each takes a one-cycle
+# pulse from its tile's stream_error. Held in the west end, the pulse of the
+# far east column crossed the die in one cycle (1486.5 ps of arrival at SS from
+# tile 14, 685 ps of it buffered wire) and missed setup by 65.7 ps after repair
+# on the global route (run top-route-9). Free, each bit sits between its tile
+# and the APB read mux in the west end, about half the distance either side.
+#
 # Radio 1's loader and SRAM wrapper stay free. Held in the east end, their
 # answers to the APB crossing (access_done and the read data) and the NCO words
 # into the loader crossed the die in one cycle through logic, and missed setup
@@ -127,10 +134,12 @@ proc region_create {kind} {
     # height: spread over all of it, the loaders' gated clock trees came out
     # up to 196 ps later than the tile flops.
     set middle [expr {($south_top + $north_bottom) / 2}]
-    set half [expr {round(60.0 * $dbu)}]
+    set half_um [expr {[info exists ::env(TOP_WEST_HALF_HEIGHT)] ? $::env(TOP_WEST_HALF_HEIGHT) : 60.0}]
+    set half [expr {round($half_um * $dbu)}]
     set plan [list \
-        west [list [$core xMin] [expr {$middle - $half}] [expr {$west - $gap}] [expr {$middle + $half}]] \
-            [list {^u_(apb|nco_regs|cross|reset|command|status)\.} {^g_radio\[0\]\.u_(loader|coef_ram)\.}] \
+        west [list [$core xMin] [expr {max([$core yMin], $middle - $half)}] [expr {$west - $gap}] \
+            [expr {min([$core yMax], $middle + $half)}]] \
+            [list {^u_(apb|nco_regs|cross|reset|command)\.} {^g_radio\[0\]\.u_(loader|coef_ram)\.}] \
         ]
     # A column's stage sits at the mouth of the channel west of it, where the
     # tiles' configuration and reset pins are, and reaches 20 um along the
