@@ -12,8 +12,8 @@ detailed_placement
 check_placement -verbose
 # A few gcells over capacity after the repair are left to the detailed router,
 # and the report says where they are.
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+source [file join [file dirname [info script]] top_grt_finish.tcl]
+top_grt_finish -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

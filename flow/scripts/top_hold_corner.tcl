@@ -35,7 +35,8 @@ if {$corner eq "slow"} {
 repair_timing -hold -hold_margin $::env(HOLD_CORNER_MARGIN) -setup_margin 0 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion
+source [file join [file dirname [info script]] top_grt_finish.tcl]
+top_grt_finish
 
 estimate_parasitics -global_routing
 puts "top_hold_corner: $corner, after"

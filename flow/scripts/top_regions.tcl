@@ -35,20 +35,32 @@ proc region_adopt {} {
         return 0
     }
 
-    # An end region also takes the cells within reach of it. Repair buffers
-    # the long nets from the ends along straight lines, over the tiles next to
-    # the ends, and the legal sites nearest to such a buffer lie in the end.
-    set reach [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+    # An end region also takes the cells over the tiles within reach of it.
+    # Repair buffers the long nets from the ends along straight lines, over the
+    # tiles next to the ends, and the legal sites nearest to such a buffer lie
+    # in the end. Cells on legal sites outside a region stay outside it: when
+    # every cell within reach was taken, the 3,229 cells that global placement
+    # had spread round the west region (0.57 of a 5 um bin at most) were packed
+    # into its edges by legalisation, up to a full bin, and the router's
+    # violations gathered there (run top-route-9).
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(20.0 * $dbu)}]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "txdfe_tile"} {
+            set box [$inst getBBox]
+            lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set boxes {}
     foreach region $regions {
         lassign [region_box $region] x0 y0 x1 y1
+        set near [list $x0 $y0 $x1 $y1]
         if {[$region getName] eq "west"} {
-            set x0 [expr {$x0 - $reach}]
-            set x1 [expr {$x1 + $reach}]
-            set y0 [expr {$y0 - $reach}]
-            set y1 [expr {$y1 + $reach}]
+            set near [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] \
+                [expr {$y1 + $reach}]]
         }
-        lappend boxes [lindex [$region getGroups] 0] [list $x0 $y0 $x1 $y1]
+        lappend boxes [lindex [$region getGroups] 0] [list $x0 $y0 $x1 $y1] $near
     }
 
     set adopted 0
@@ -60,9 +72,20 @@ proc region_adopt {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach {group bounds} $boxes {
-            lassign $bounds x0 y0 x1 y1
+        set over_tile 0
+        foreach tile $tiles {
+            lassign $tile x0 y0 x1 y1
             if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set over_tile 1
+                break
+            }
+        }
+        foreach {group bounds near} $boxes {
+            lassign $bounds x0 y0 x1 y1
+            set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+            lassign $near x0 y0 x1 y1
+            set within [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+            if {$inside || ($over_tile && $within)} {
                 $group addInst $inst
                 incr adopted
                 break
