@@ -54,7 +54,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-22-top-r2early,2026-12-22,txdfe_top,5_1_grt,-739.6,,,0,,,,7f93cc9 (tile views from the tile's tree stage),column stages as global-placement groups held the placer 31 min (stopped); then radio 1's loader and wrapper in the east end: -173 ps at placement on three return paths; trial
 2026-12-22-top-route-7,2026-12-22,txdfe_top,5_1_grt,-19.0,,10.0,0,,160491,12905,RTL of 7f93cc9 with flow of 3bc5bc5 and ab8676c,placement with the west region and column stages; tree within +8.0 ps (207 delay buffers); global route 651738 um without overflow; hold by corner slow/typ/fast +38.0/+22.9/+10.0 ps; setup -19.0 ps on radio 1's write data; global-route estimates
 2026-12-22-signoff-txdfe_top-early-r2,2026-12-22,txdfe_top,signoff,,,,,,,,top-route-7's global route,--early: lock placement exceptions constrained sdc pass (23134 timed endpoints); --only ir cannot run before detailed routing (extraction found no routed net)
-2026-12-22-tile-leakage-r2,2026-12-22,txdfe_tile,7_leakage,6.2,,9.9,,,5617,39977,tile RTL of 92336ca with ab8676c's scripts,recovery on the rebuilt tile (txdfe_tile-6): 5379 cells changed, 355 taken back in the check; 35 min on 4 threads
+2026-12-22-tile-leakage-r2,2026-12-22,txdfe_tile,7_leakage,6.2,,9.9,,,5617,39977,tile RTL of 92336ca with ab8676c's scripts,recovery on the rebuilt tile (txdfe_tile-6): 5379 cells changed; 355 taken back in the check; 35 min on 4 threads
 2026-12-22-signoff-txdfe_tile_leakage-2,2026-12-22,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,tile RTL of 92336ca with d25a454's targets,SIGNOFF PASS: 28 passed; goals 5 of 5 (power 14.72 mW below 14.97; leakage 0.049 mW below 0.089; setup and hold no worse); Vt 15.8% to 5.7% SLVT and 84.05 to 46.17 uW at TT; recorded; 29 min at -j10
 2026-12-22-eco-route-1,2026-12-22,txdfe_top,7_eco,,,,,23,,,4a55472 uncommitted,bounded ECO route of top-eco-1's edit (275 nets) on a copy of top-route-6; held nets in a violation kept routed; 85 min in 4 rounds on 8 threads; 3 shorts left over pins; 23 held nets released (5 clock); check FAIL (23 new checker markers)
 2026-12-22-eco-route-2,2026-12-22,txdfe_top,7_eco,,,,,21,,,4a55472 uncommitted,as eco-route-1 with held nets over pins released; 83 min in 4 rounds; 0 router violations; 26 released (5 clock); check PASS (21 new markers of classes the routed top has)
@@ -63,3 +63,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-22-top-route-8,2026-12-22,txdfe_top,5_2_route,,,,0,210,,,RTL of 7f93cc9 with 24a9dbd's SDC,detailed routing from top-route-7's global route on 12 threads: 12329/3760/3038/842/695/539/411/308/296/210 violations after passes 0 to 9 (3 h 47 min); pass 10 running at the last reading; the build machine was replaced after it and nothing was kept
 2026-12-22-tile-route-3,2026-12-22,txdfe_tile,6_final,6.2,0.0,5.6,0,0,,,5211a3f (tile RTL of 92336ca),rebuild of the tile from a clean build folder on a replaced machine (variant r3; 8 threads; no other runs): synthesis to abstracts in 42 min; detailed routing 10959/1296/836/23/3/3/0 in 21 min and 143957 um: the passes and wire of tile-route-2 to the violation and the micron; ECO found nothing; mean clock insertion 238.0 ps (211.5 to 254.3) from the abstract's slow session
 2026-12-22-signoff-txdfe_tile-7,2026-12-22,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,5211a3f (tile of tile-route-3),SIGNOFF PASS: 27 passed on the tile rebuilt from a clean build folder; the 15 recorded figures equal those of txdfe_tile-6 (runs/signoff.csv unchanged); 12 min at -j14
+2026-12-22-tile-route-4,2026-12-22,txdfe_tile,6_final,6.2,0.0,5.6,0,0,,,290dba0 (tile RTL of 92336ca),tile rebuilt on a replaced build machine (variant r3; 8 threads; no other runs): synthesis to abstracts in 42 min; detailed routing 10959/1296/836/23/3/3/0 in 23 min; mean clock insertion 238.0 ps (211.5 to 254.3): tile-route-3 repeated
+2026-12-22-signoff-txdfe_tile-8,2026-12-22,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,290dba0 (tile of tile-route-4),SIGNOFF PASS: 27 passed; the 15 recorded figures equal txdfe_tile-6's (runs/signoff.csv unchanged); -j1 beside the top builds
+2026-12-22-top-route-9,2026-12-22,txdfe_top,5_2_route,-66.7,,10.1,0,3853,,,290dba0,committed region floorplan rebuilt (variant r3; 7 threads): global route 651327 um after 4 extra iterations; SS setup -66.7 ps on u_status.sticky[14] (tile 14's stream_error across the die); detailed route on 8 threads 13096/3853 after passes 0 and 1 (40 min); 3042 of 3853 markers in the west end; stopped
+2026-12-22-top-route-10,2026-12-22,txdfe_top,5_2_route,6.2,,10.1,0,3952,,,290dba0 with TOP_END_REGIONS=0,no end region (variant r3n; 7 threads): global route 665139 um after 19 extra iterations; SS setup +6.2 ps; detailed route on 6 threads 15846/3952 after passes 0 and 1 (56 min); 3455 of 3952 markers in the middle channel; stopped
+2026-12-22-top-route-11,2026-12-22,txdfe_top,5_1_grt,8.9,,10.0,0,,,,6dbb0e0,status sticky bits free (variant r4; 6 threads): global route 657703 um after 14 extra iterations; SS setup +8.9 ps; hold +10.0/+10.1/+10.0 ps at SS/TT/FF; west region legalised to full 5 um bins (1.04); not routed
+2026-12-22-top-trial-pins,2026-12-22,txdfe_top,4_cts,,,,,,,,6dbb0e0 with TOP_APB_PIN_REACH=56,APB pins within 56 um of the middle channel (variant r5; 4 threads): west end 0.57 of a 5 um bin at most after global placement and 0.93 after legalisation (3229 outside cells adopted); stopped after the tree
+2026-12-22-top-trial-tall,2026-12-22,txdfe_top,4_cts,,,,,,,,6dbb0e0 with TOP_WEST_HALF_HEIGHT=200,west region at full height (variant r6; 4 threads): fullest 5 um bin 0.99 after legalisation; tree within -7.7 ps (137 delay buffers); stopped after the tree

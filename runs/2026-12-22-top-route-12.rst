@@ -1,0 +1,197 @@
+Where the top's detailed router spends its passes
+==================================================
+
+The detailed route of the region floorplan (top-route-8) had not converged after ten passes, and the record of it
+left open whether the new grid's M6 straps over the tiles or the west region held the violations. This record builds
+the top again on the same RTL and tile, reads where the router's markers lie after its second pass, finds the cause
+in the west region's legalisation, and builds the top with the fix (top-route-12).
+
+All runs are on the tile of tile-route-4 (variant r3, rebuilt on a replaced build machine: detailed routing
+10959/1296/836/23/3/3/0 in 23 min on 8 threads, mean clock insertion 238.0 ps from 211.5 to 254.3 ps, the figures of
+tile-route-3; its sign-off txdfe_tile-8 says SIGNOFF PASS with the figures of txdfe_tile-6). Each top build runs
+``make`` through synthesis, floorplan, placement, the clock tree, global routing and the hold sessions by corner, then
+the flow's detailed router with a DRC report after every pass (``DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1
+-drc_report_iter_step 1"``). ``scripts/drc_zones.py`` counts a report's markers by zone of the floorplan.
+
+.. list-table:: Builds
+   :header-rows: 1
+
+   * - run (variant)
+     - change against the one before
+     - threads
+   * - top-route-9 (r3)
+     - none: the committed flow of 290dba0
+     - 7, detailed route 8
+   * - top-route-10 (r3n)
+     - no end region (``TOP_END_REGIONS=0``), column stages held as before
+     - 7, detailed route 6
+   * - top-route-11 (r4)
+     - top-route-9 with the status block's sticky bits free
+     - 6
+   * - top-trial-pins (r5)
+     - top-route-11 with the APB pins within 56 um of the middle channel (``TOP_APB_PIN_REACH=56``)
+     - 4, stopped after the tree
+   * - top-trial-tall (r6)
+     - top-route-11 with the west region at the full height of the west end (``TOP_WEST_HALF_HEIGHT=200``)
+     - 4, stopped after the tree
+   * - top-route-12 (r7)
+     - top-route-11 with a region taking only the cells inside it or over the tiles near it
+     - 8, detailed route 14
+
+Where the markers lie
+---------------------
+
+.. list-table:: Markers after the router's second pass (pass 1), by zone
+   :header-rows: 1
+
+   * - zone
+     - top-route-9 (west region)
+     - top-route-10 (no end region)
+   * - west end
+     - 3,042 (M2 997, M3 942, M4 647)
+     - 36
+   * - middle channel
+     - 280
+     - 3,455 (M2 1,209, M3 874, M4 996)
+   * - north and south strips
+     - 388 and 127
+     - 231 and 144
+   * - column channels
+     - 6
+     - 61
+   * - over the tiles
+     - 4
+     - 12
+   * - near the SRAMs
+     - 5
+     - 12
+   * - all (pass 0 before it)
+     - 3,853 (13,096)
+     - 3,952 (15,846)
+
+The markers follow the west end's logic: with the region they lie in the west end, without it in the middle channel
+over columns 0 and 1, where global placement then draws that logic. Over the tiles, where the new grid's M6 straps
+take about a quarter of the M6 tracks, lie 4 and 12 of them. The grid is not the cause. top-route-9's first two
+passes (13,096 and 3,853) repeat top-route-8's (12,329 and 3,760) within 6%, and top-route-9 was stopped after its
+second pass. top-route-10 has 21% more markers after its first pass than top-route-9 and reads the same after the
+second. It was stopped there, after 56 min on 6 threads.
+
+Why the west end packs
+----------------------
+
+Global placement keeps the region's cells inside it and spread out: at most 0.57 of a 5 um bin in the west end
+(top-trial-pins, after global placement). Legalisation then packed them, up to full bins. Every legalisation first
+adopted into the region each cell within 20 um of it. That rule was meant for repair buffers over the tiles next to
+the end, where the nearest legal sites lie in the region. It also took the cells that global placement had spread
+round the region on legal sites of their own: 3,229 cells (326 um2) in top-trial-pins, synthesised glue and buffers,
+which legalisation pushed into the region at its north and south edges. The region held 1,634 cells after global
+placement and 5,668 after legalisation.
+
+.. list-table:: Cell area in 5 um bins in the west end, after detailed placement
+   :header-rows: 1
+
+   * - run
+     - fullest bin
+     - bins over 0.6
+   * - top-route-9
+     - 1.01
+     - 27
+   * - top-route-10 (no end region)
+     - 0.51
+     - 0
+   * - top-route-11
+     - 1.04
+     - 33
+   * - top-trial-pins (APB pins near the middle)
+     - 0.93
+     - 27
+   * - top-trial-tall (region at full height)
+     - 0.99
+     - 19
+   * - top-route-12 (adoption of cells inside only)
+     - 0.63
+     - 1
+
+Neither moving the APB pins nor a taller region undid the packing, because both kept the adoption rule. The
+clock-tree step balanced top-trial-tall's branches within -7.7 ps with 137 delay buffers, so the full height no longer
+makes the loaders' trees late as it did before the clock gates were moved among their registers.
+
+Fixes in top-route-12
+---------------------
+
+* **Adoption** (flow/scripts/top_regions.tcl): a region takes a cell that lies inside it, which the detailed placer
+  could not legalise otherwise, or one over a tile within 20 um of the west region. Cells on legal sites outside a
+  region stay where global placement put them.
+* **Status bits free**: in top-route-9 the pulse of tile 14's ``stream_error`` crossed the die in one cycle to its
+  sticky bit in the west end (1,486.5 ps of arrival at SS, 685 ps of it buffered wire) and missed setup by 65.7 ps
+  after the repair on the global route. Left free, each bit sits between its tile and the APB read mux.
+* **Global route**: the incremental global route after the repair stopped the step with GRT-0228 (an edge's usage
+  wrapped to 65,533 against a limit of 3,300), with setup already met. flow/scripts/top_grt_finish.tcl then routes
+  every net again from scratch. This OpenROAD has the fault in its incremental route; the full route repeats the
+  step's own global route.
+
+.. list-table:: After global routing and the hold sessions, flow's estimates
+   :header-rows: 1
+
+   * - run
+     - extra iterations to clear overflow
+     - wire
+     - setup at SS after the slow session
+     - hold at SS, TT, FF
+     - delay buffers of the tree, hold buffers
+   * - top-route-9
+     - 4
+     - 651,327 um
+     - -66.7 ps (``u_status.sticky[14]``)
+     - +10.2, +10.1, +10.1 ps
+     - 207, 235
+   * - top-route-10
+     - 19
+     - 665,139 um
+     - +6.2 ps
+     - +10.6, +10.1, +10.1 ps
+     - 162, 346
+   * - top-route-11
+     - 14
+     - 657,703 um
+     - +8.9 ps
+     - +10.0, +10.1, +10.0 ps
+     - 132, 272
+   * - top-route-12
+     - 27, then a full route after GRT-0228
+     - 683,176 um before the repair
+     - +3.7 ps
+     - +10.3, +10.0, +10.1 ps
+     - 131, 287
+
+None of them ended global routing with overflow. top-route-12's register branches lie within +8.3 ps of the tile
+flops' mean.
+
+.. image:: 2026-12-22-top-route-12-place.png
+
+Detailed routing of top-route-12
+--------------------------------
+
+Run on 14 threads with no other run beside it.
+
+.. list-table:: Markers after each pass
+   :header-rows: 1
+
+   * - pass
+     - top-route-6 (b707704, 14 threads)
+     - top-route-9 (8 threads)
+     - top-route-10 (6 threads)
+     - top-route-12 (14 threads)
+   * - 0
+     - 8,620 (48 min)
+     - 13,096 (28 min)
+     - 15,846 (50 min)
+     - 8,305 (20 min)
+   * - 1
+     - 1,292
+     - 3,853
+     - 3,952
+     - 1,586
+
+After pass 1 of top-route-12, 954 markers lie in the middle channel, 522 in the west end, 54 and 38 in the south and
+north strips, 10 over the tiles and 4 near the SRAMs.
