@@ -9,15 +9,14 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 ![Routed tile, run tile-route-2 (the RTL of the column stages), signed off as txdfe_tile-6](runs/2026-12-22-tile-r2-routing.png)
 
-![Placed top, run top-route-7: the west end's logic in its region, a register stage at each column](runs/2026-12-22-top-r2-place.png)
+![Placed top, run top-route-12: the west end's logic in its region, a register stage at each column](runs/2026-12-22-top-route-12-place.png)
 
 The design is not signed off. The RTL was changed after its freeze for the top's timing (see RTL freeze), and both
 levels were built again on it. The tile is signed off on that RTL: SIGNOFF PASS with 27 checks in both modes at every
 corner, run txdfe_tile-6 (runs/2026-12-22-rebuild-r2.rst), including the new goal on its die area. The top was taken
-on it through placement, the clock tree, global routing and hold repair by corner (run top-route-7), with the west
-end's logic held in a placement region, a register stage at each column and a denser power grid, and `signoff run
---early` passes its constraint and placement checks there, but it has not been detail-routed or signed off on this
-RTL. Its last sign-off run is that of the top of commit b707704 (txdfe_top-1,
+on it through placement, the clock tree, global routing and hold repair by corner, with the west end's logic held in
+a placement region, a register stage at each column and a denser power grid (top-route-7, and top-route-12 with the
+region's legalisation mended, runs/2026-12-22-top-route-12.rst), but it has not been signed off on this RTL. Its last sign-off run is that of the top of commit b707704 (txdfe_top-1,
 SIGNOFF FAIL on slack, electrical, clocks and IR drop, runs/2026-12-21-top-route-6.rst), whose misses each stand in
 signoff/pending with their figure and cause. The tile's leakage recovery is signed off on the tile of b707704
 (txdfe_tile_leakage-1). The figures below name the run that made them.
@@ -29,12 +28,12 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 
 | target (specification) | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from a clean rebuild in txdfe_tile-7 (5211a3f) |
-| | | top after global routing, flow's estimate: -19.0 ps at SS on one endpoint, radio 1's write data (`u_cross.command_held` to `g_radio[1].u_coef_ram.access_data_q`, a one-cycle wire across the die) | top-route-7 (RTL of 7f93cc9, flow of 3bc5bc5 and the hold sessions of ab8676c) |
-| | | the same database read with the radio SRAM access registers as a two-cycle path (the top SDC's multicycle, checked by the configuration-timing bench at every load): -1.06 ps at SS on `u_port_in.puncture_index[6]` | top-route-7's database with the SDC of 24a9dbd |
+| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0) |
+| | | top after global routing and the hold sessions, flow's estimate: +3.7 ps at SS | top-route-12 (cbbff9e) |
+| | | before it: -19.0 ps at SS on radio 1's write data read in one cycle, -1.06 ps with the two-cycle path of the top SDC (checked by the configuration-timing bench at every load) | top-route-7 (RTL of 7f93cc9); its database with the SDC of 24a9dbd |
 | | | top as routed on the RTL before the column stages: -75.4 ps on 4 endpoints (radio 1's write data); flat -75.4 ps and -10.0 ps on the reset to tile 15 | txdfe_top-1, flat-timing on top-route-6 (b707704) |
 | hold at SS and FF | >= 0 | tile +9.9 ps (signed off) | txdfe_tile-6 |
-| | | top after global routing, each corner in a session of its own: +38.0 ps at SS, +22.9 ps at TT, +10.0 ps at FF (margin 10 ps) | top-route-7 |
+| | | top after global routing, each corner in a session of its own: +10.3 ps at SS, +10.0 ps at TT, +10.1 ps at FF (margin 10 ps) | top-route-12 |
 | | | top as routed before: -38.0 ps at SS, -36.6 ps at FF on modem input registers | txdfe_top-1 (b707704) |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s, checked by the bench itself in every CI run | bench `workload` in txdfe_tile-6 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` in txdfe_tile-6 |
@@ -48,8 +47,8 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile 0.23% VDD, 0.26% VSS | txdfe_tile-ir (tile of b707704); ir passes in txdfe_tile-6 |
 | | | top 1.50% VDD, 1.58% VSS with the present grid, on the routed top of b707704 with its grid rebuilt (3.36% and 3.98% with the old grid) | txdfe_top-ir-2, txdfe_top-1 |
 | tile size | about 28,000 cells | 38,473 cells at synthesis, 5,617 um2 of cells in a 98.55 um square | txdfe_tile-6 |
-| top's own logic | about 13,000 cells | 12,905 cells at synthesis, 16 tiles and 2 SRAMs | top-route-7 |
-| outline | at most 9,820 um2 (tile), 217,600 um2 (top) | tile 9,712.1 um2 (goal passes); top 933.3 x 230.0 um, 214,706 um2 as floorplanned | txdfe_tile-6; top-route-7 |
+| top's own logic | about 13,000 cells | 12,923 cells at synthesis, 16 tiles and 2 SRAMs | top-route-12 |
+| outline | at most 9,820 um2 (tile), 217,600 um2 (top) | tile 9,712.1 um2 (goal passes); top 933.3 x 230.0 um, 214,706 um2 as floorplanned | txdfe_tile-6; top-route-7 and top-route-12 |
 
 The tile's full run txdfe_tile-6 says SIGNOFF PASS: 27 checks pass in both modes at every corner, among them
 equivalence, LVS, DRC, routing, IR, goals, power (14.98 mW on the sustained workload), gate-level simulation, coverage
@@ -97,18 +96,20 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top on the RTL of the column stages has reached global routing and hold repair (top-route-7, setup -19.0 ps at SS on one path, hold at least +10.0 ps at every corner, on the global router's estimates), not
-  detailed routing, its ECO or sign-off. Every top figure from routing and sign-off is still that of b707704
+* The top on the RTL of the column stages has reached global routing and hold repair with setup and hold met on the
+  global router's estimates (top-route-12: +3.7 ps at SS, hold at least +10.0 ps at every corner), not its ECO or
+  sign-off. Every top figure from routing and sign-off is still that of b707704
   (top-route-6, txdfe_top-1): slack (setup -75.4 ps on radio 1's write data; hold -38.0 ps at SS and -36.6 ps at FF
   on modem inputs), electrical (`scan_mode` unbuffered, 1.93 ns of slew), clocks (port skew 50.7 ps against
   46.9 ps, loader clock slew 79.9 ps against 60 ps at TT) and IR drop (3.36% and 3.98% with the old grid). The flow
   now buffers `scan_mode`, repairs hold in one session per corner against sign-off's reference register, and builds
   the new grid; none of this is yet shown by a sign-off run. The top has no row in runs/signoff.csv (the record
   check) until a full run with `--record`.
-* The top's detailed route on this floorplan does not converge in time: top-route-8 left 12,329 violations after its
-  first pass (top-route-6: 8,620) and 210 after its tenth, 3 h 47 min on 12 threads, and was lost with its build
-  machine before the congestion and routing pictures were written (runs/2026-12-22-top-route-8.rst). The cause
-  among the new grid's M6 straps over the tiles and the longer wires out of the west end's region is not yet read.
+* The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
+  3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
+  legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
+  taking only its own cells, top-route-12's first two passes left 8,305 and 1,586 violations against top-route-9's
+  13,096 and 3,853 on the old rule (runs/2026-12-22-top-route-12.rst).
 * Radio 1's coefficient write data crosses the die from `u_cross.command_held` to the register beside SRAM 1, now
   with no logic on the way, and the top SDC gives it two cycles of setup: the access registers load three cycles
   after the held command, which the configuration-timing bench checks at every load of either radio (a claim of four
