@@ -423,7 +423,7 @@ columns 4 to 7.
      - DAC port registers
    * - west end
      - 40 x full height, logic within 120 about the middle channel
-     - APB slave, NCO registers, SRAM 0 (mirrored so that its pins face east), loader 0
+     - APB slave, NCO registers, SRAM 0 (mirrored so that its pins face east), loader 0; the status bits are free
    * - east end
      - 30 x full height
      - SRAM 1 (pins face west); loader 1 and its SRAM wrapper are placed freely until their answers to the APB
@@ -435,9 +435,12 @@ rows beside a macro get no taps. The register stage of column c (``g_column[c].u
 placed in the middle channel at the west edge of its column, next to the reset and configuration pins of both its
 tiles, so the long wires of the reset and the configuration bus end at a register in the channel rather than inside a
 tile. The flow holds the end logic and the column stages in placement regions, made before global placement, and
-adds to a region every repair or tree buffer that lands in or next to it before each legalisation. The west end's
-region is 120 um tall about the middle channel rather than the full height, so that loader 0's gated trees stay short.
-The column stages' regions are made after global placement and bind only legalisation. The
+adds to a region, before each legalisation, every cell that lands inside it and every repair buffer over the tiles
+next to the west end. Cells on legal sites outside a region stay outside it: taken in as well, they packed the west
+end's region to full bins, and detailed routing did not converge there. The west end's region is 120 um tall about
+the middle channel rather than the full height, so that loader 0's gated trees stay short. The status block's sticky
+bits are placed freely, each between its tile and the APB read mux, since the pulse from the far east column does not
+cross the die in one cycle. The column stages' regions are made after global placement and bind only legalisation. The
 tile's pins follow the data flow: samples on the north edge, the DAC lane on the
 south edge, the clock at the middle of the west edge, configuration, reset and status on the west edge and scan on the
 east edge, all on M4 and M5. The tile routes on M1 to M5. The top routes to M7. A north tile's lane crosses the south
