@@ -194,4 +194,20 @@ Run on 14 threads with no other run beside it.
      - 1,586
 
 After pass 1 of top-route-12, 954 markers lie in the middle channel, 522 in the west end, 54 and 38 in the south and
-north strips, 10 over the tiles and 4 near the SRAMs.
+north strips, 10 over the tiles and 4 near the SRAMs. The later passes left 1,129, 267, 93, 9 and then 2, and the
+2 stayed through the remaining passes up to the flow's limit of 64: the router ended after 1 h 6 min with 633,125 um
+of wire and two M3 spacing markers, both on net ``_01388_`` against the obstruction of tile 1 along its north edge
+(at x = 57.8 and 61.0 um, y = 109.8 um). top-route-6 had needed 2 h 38 min on the same thread count. The ECO stage
+now routes again every signal net that the detailed router's report names (flow/scripts/eco.tcl).
+
+The flow's pictures of the routed top after fill (``make top-run STEPS='do-5_3_fillcell do-5_route do-5_route.sdc'``,
+then ``do-finish do-gds``). Against top-route-6's map (runs/2026-12-21-top-route-6-congestion.png), where the
+middle channel over columns 0 to 3 ran hot under the west end's logic, the middle channel shows no hot spot, and the
+west end's logic lies spread round SRAM 0.
+
+.. image:: 2026-12-22-top-route-12-congestion.png
+
+.. image:: 2026-12-22-top-route-12-routing.png
+
+The flow's final report (both corners in one session, the flow's own extraction) reads setup -7.46 ps and hold
++3.25 ps on the routed top, before the ECO.

@@ -28,6 +28,13 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 set before [eco_state]
 
+# TILE TAPS
+# The top balances its tile clock taps on the routed wires first
+# (top_tap_balance.tcl), so that repair sees the tiles as they will be clocked.
+if {[env_var_equals TOP_TAP_BALANCE 1]} {
+    source [file join [file dirname [info script]] top_tap_balance.tcl]
+}
+
 # REPAIR
 # The incremental global route starts before any edit, so that it routes the
 # nets that repair creates. The bounded route makes its own global route of
@@ -67,6 +74,30 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+# A signal net that the detailed router left in a violation is routed again
+# too (top-route-12 ended with two M3 spacing markers on one net beside a
+# tile's edge, unchanged over its last 58 passes).
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file readable $drc_report]} {
+    error "eco: no detailed-route report $drc_report"
+}
+set stream [open $drc_report]
+set left 0
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [[ord::get_db_block] findNet $name]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+                    dict set touched $name $net
+                    incr left
+                }
+            }
+        }
+    }
+}
+close $stream
+puts "eco: $left net sources of detailed-route markers"
 puts "eco: [dict size $touched] nets to route again"
 
 foreach net [dict values $touched] {
