@@ -211,3 +211,37 @@ west end's logic lies spread round SRAM 0.
 
 The flow's final report (both corners in one session, the flow's own extraction) reads setup -7.46 ps and hold
 +3.25 ps on the routed top, before the ECO.
+
+Sign-off on the routed top before its ECO
+-----------------------------------------
+
+A copy of the finished results went through ``signoff run signoff/txdfe_top.toml --only timing,layout -D top=<copy>
+-D tile=<tile-route-4 results> -j 4`` (run txdfe_top-2p, 11 min, beside the ECO). The other groups, DRC among them,
+were not run on it.
+
+.. code-block:: text
+
+   PASS  placement, grid, parasitics, corners, constrained, exceptions, sdc, macros, power (271.77 mW)
+   FAIL  routing   rules/Metal_Spacing/M3: 2, both on _01388_ against g_chain[1].u_tile
+   FAIL  ir        drop/VDD 1.2226 % (at most 2), 8.56 mV at g_chain[3].u_tile
+                   drop/VSS 1.4553 % (at most 2), 10.2 mV at g_radio[1].u_coef_ram.u_sram
+                   pending/*: nothing fails under the pending row txdfe_top:ir: remove the row
+   OPEN  slack     setup/func/SS -7.5 ps, g_radio[1].u_coef_ram.read_data[39] to u_cross.answer[7], 1 endpoint
+                   hold/func/SS -0.4 ps, TT -10.0 ps, FF -17.0 ps, scan_in[15] to u_port_in.sample[384]/SI,
+                   157 endpoints at FF (the same in shift mode)
+   OPEN  electrical  slew/SS: 8 pins, worst u_port_in.sample[348]/D 0.3395 ns (at most 0.32)
+   OPEN  clocks    slew/TT: 120.86 ps (at most 60) at u_port_out.dac_sample[169]/CLK, 23 of 4,332 pins;
+                   port skew 28.2 ps at SS (at most 46.9), passes at every corner
+
+What it decided:
+
+* **Static drop** passes on a routed top with the grid of flow/scripts/top_pdn.tcl: 1.22% on VDD and 1.46% on VSS
+  against the top's 2.0% (3.36% and 3.98% in txdfe_top-1 with the old grid). The pending row txdfe_top:ir is removed.
+* **Port skew** passes at every corner (it failed at SS in txdfe_top-1), and ``scan_mode`` no longer appears among
+  the slew violations.
+* The 23 clock pins over the slew limit hang on the tree builder's leaf nets. The worst,
+  ``clknet_4_4_0_clk_branch_1_core``, drives 7 DAC-strip registers from a BUFx12f up to 84 um away across the column
+  channel (its loads span 147.9 to 177.9 um by 27.9 to 111.6 um). Neither the flow's repair nor the ECO's touches
+  clock nets, so this stays open until the tree's leaf clusters are bounded.
+* The hold misses start at the scan input ports into the port-in strip, in both modes, and are what the ECO's hold
+  repair at each corner is for; the setup miss is one path of radio 1's read data into the APB crossing.

@@ -45,7 +45,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 207.9 to 248.6 ps, mean 232.2 ps, skew 40.7 ps at SS (34.2 ps at FF) | clock-tile on txdfe_tile-6 |
 | top's share of the tree | 330 ps, 20 ps between tiles | 326.3 ps, 51.9 ps between tiles as routed; 14.7 ps at global route on the same tree | flat-timing on top-route-6; top-grt-balance-trial |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile 0.23% VDD, 0.26% VSS | txdfe_tile-ir (tile of b707704); ir passes in txdfe_tile-6 |
-| | | top 1.50% VDD, 1.58% VSS with the present grid, on the routed top of b707704 with its grid rebuilt (3.36% and 3.98% with the old grid) | txdfe_top-ir-2, txdfe_top-1 |
+| | | top 1.22% VDD, 1.46% VSS on the routed top of the column-stage RTL with the present grid (3.36% and 3.98% on b707704 with the old grid) | txdfe_top-2p on top-route-12; txdfe_top-1 |
 | tile size | about 28,000 cells | 38,473 cells at synthesis, 5,617 um2 of cells in a 98.55 um square | txdfe_tile-6 |
 | top's own logic | about 13,000 cells | 12,923 cells at synthesis, 16 tiles and 2 SRAMs | top-route-12 |
 | outline | at most 9,820 um2 (tile), 217,600 um2 (top) | tile 9,712.1 um2 (goal passes); top 933.3 x 230.0 um, 214,706 um2 as floorplanned | txdfe_tile-6; top-route-7 and top-route-12 |
@@ -96,15 +96,16 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top on the RTL of the column stages has reached global routing and hold repair with setup and hold met on the
-  global router's estimates (top-route-12: +3.7 ps at SS, hold at least +10.0 ps at every corner), not its ECO or
-  sign-off. Every top figure from routing and sign-off is still that of b707704
-  (top-route-6, txdfe_top-1): slack (setup -75.4 ps on radio 1's write data; hold -38.0 ps at SS and -36.6 ps at FF
-  on modem inputs), electrical (`scan_mode` unbuffered, 1.93 ns of slew), clocks (port skew 50.7 ps against
-  46.9 ps, loader clock slew 79.9 ps against 60 ps at TT) and IR drop (3.36% and 3.98% with the old grid). The flow
-  now buffers `scan_mode`, repairs hold in one session per corner against sign-off's reference register, and builds
-  the new grid; none of this is yet shown by a sign-off run. The top has no row in runs/signoff.csv (the record
-  check) until a full run with `--record`.
+* The top on the RTL of the column stages is routed (top-route-12: 1 h 6 min on 14 threads, two M3 spacing markers
+  left on one net) and finished to GDS, but not signed off. A sign-off run of its timing and layout groups before
+  the ECO (txdfe_top-2p, runs/2026-12-22-top-route-12.rst) passes placement, grid, parasitics, power, IR drop (1.22%
+  and 1.46%), port skew and the constraint checks; it fails routing (the two markers) and leaves open slack (setup
+  -7.5 ps on one path of radio 1's read data; hold -17.0 ps at FF on 157 scan and modem inputs into the port-in
+  strip), electrical (8 port-in data pins at 0.34 ns against 0.32 ns) and clock slew (120.9 ps against 60 ps at TT on
+  23 pins of the tree builder's leaf nets to the DAC strip). DRC, LVS, equivalence and the function checks were not
+  run on it. The ECO stage (repair at each corner, tile taps balanced on the routed parasitics, the two markers'
+  net routed again) runs on it next. The top has no row in runs/signoff.csv (the record check) until a full run with
+  `--record`.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
@@ -167,8 +168,8 @@ Changes after the freeze, each with its reason:
   The model's checks, the golden vectors on the tile and the top's function checks (lock, design, bench, coverage and
   mutants) pass on the changed RTL, with the bench's figures unchanged (3,200 MS/s, latency 17 cycles, spread 0). A
   reader who had no part in the change worked its cases through and found no functional fault (doc/design_review.rst,
-  R17 to R21). The tile is signed off on it (txdfe_tile-6), and the top has reached global routing on it
-  (top-route-7).
+  R17 to R21). The tile is signed off on it (txdfe_tile-6), and the top is routed on it
+  (top-route-12).
 * The loaders' and the status block's reset registers carry a keep attribute. Synthesis had merged the three into one
   flop, and with radio 1's loader held at the east end in a placement trial, that flop reset radio 0's loader across
   the die, arriving at 1,713.7 ps at SS (runs/2026-12-22-top-regions-trial.rst).
