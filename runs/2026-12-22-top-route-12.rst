@@ -245,3 +245,28 @@ What it decided:
   clock nets, so this stays open until the tree's leaf clusters are bounded.
 * The hold misses start at the scan input ports into the port-in strip, in both modes, and are what the ECO's hold
   repair at each corner is for; the setup miss is one path of radio 1's read data into the APB crossing.
+
+The ECO on the routed top
+-------------------------
+
+``make VARIANT=r7 NUM_CORES=10 <results>/7_eco.done`` (run eco-route-5, flow of 11dfd60) on top-route-12's
+finished database:
+
+* The tile taps read 311.0 to 339.0 ps at SS on the routed parasitics, a spread of 28.0 ps (top-route-6: 51.9 ps).
+  Three rounds of flow/scripts/top_tap_balance.tcl put 35 BUFx4f delay buffers in front of 15 tiles' clk pins and
+  brought them to 336.3 to 351.0 ps, 14.6 ps, on the session's own timing (the split nets keep their old parasitics
+  or none until they are routed). The first round's buffers added 3.5 ps each on average, the next ones 12.9 and
+  14.4 ps.
+* Repair added 33 slew buffers and 72 hold buffers and resized one cell; with the two nets of the router's markers,
+  407 nets lost their wires.
+* The bounded route left 122 violations in its copy after the first round and 439 after the second, 26 minutes in
+  all, and stopped because the second round gained nothing. Its check then failed: no held net altered and every net
+  routed, but 538 new markers, 242 of classes the routed top has none of (Short 211, end-of-line keep-out 158, corner
+  spacing 75). 379 of them lie in the middle channel and 158 in the west end, on the changed nets, where all other
+  wiring is held; one lies in a column channel, where the tap buffers are. The stage left 6_1_fill.odb as routed,
+  as it should on a failed check, and ``make`` stopped there.
+
+So the bounded route, which passed on top-route-6's edit of 275 nets (eco-route-4), does not find room for this
+edit in the two crowded zones. Not tried yet: routing the edit with the router free to move its neighbours (the
+unbounded branch of flow/scripts/eco.tcl, one detailed route over the whole die), or fewer edits in those zones
+(the hold buffers at the port-in strip and the slew buffers on the configuration buses).
