@@ -103,8 +103,9 @@ Open (signoff/pending lists each miss with its figure):
   -7.5 ps on one path of radio 1's read data; hold -17.0 ps at FF on 157 scan and modem inputs into the port-in
   strip), electrical (8 port-in data pins at 0.34 ns against 0.32 ns) and clock slew (120.9 ps against 60 ps at TT on
   23 pins of the tree builder's leaf nets to the DAC strip). DRC, LVS, equivalence and the function checks were not
-  run on it. The ECO stage (repair at each corner, tile taps balanced on the routed parasitics, the two markers'
-  net routed again) runs on it next. The top has no row in runs/signoff.csv (the record check) until a full run with
+  run on it. Its ECO stage (eco-route-5) balanced the tile taps from 28.0 to 14.6 ps on its own timing and
+  repaired at each corner, but the bounded route of the 407 changed nets failed its check with 538 new markers in the
+  middle channel and the west end, so the routed database stays as it was. The top has no row in runs/signoff.csv (the record check) until a full run with
   `--record`.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
@@ -119,8 +120,9 @@ Open (signoff/pending lists each miss with its figure):
   crossing and on the NCO words into the loader: with them in the east end those paths missed by up to 173 ps at
   placement (runs/2026-12-22-top-regions-trial.rst).
 * The top's ECO on the routed database is now bounded: it routes only the changed nets with all other wiring held
-  (eco-route-4 on top-route-6's edit: 51 min on 8 threads, its check passing, runs/2026-12-22-top-eco-route.rst). It
-  has not yet run on a top of this RTL.
+  (eco-route-4 on top-route-6's edit: 51 min on 8 threads, its check passing, runs/2026-12-22-top-eco-route.rst). On
+  top-route-12's edit of 407 nets it failed its check (eco-route-5: 538 new markers where all other wiring is held);
+  the unbounded route over the whole die is not yet tried on it.
 * The top's clock tree as routed: the tile taps spread over 51.9 ps (limit 20 ps) on the routed top of b707704,
   where the global route of the same tree shows 14.7 ps. Balancing on the global router's layers did not close it,
   and restricting the trunk to M6 and M7 stalled global routing (runs/2026-12-22-top-regions-trial.rst). It needs
