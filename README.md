@@ -125,8 +125,10 @@ Open (signoff/pending lists each miss with its figure):
   the unbounded route over the whole die is not yet tried on it.
 * The top's clock tree as routed: the tile taps spread over 51.9 ps (limit 20 ps) on the routed top of b707704,
   where the global route of the same tree shows 14.7 ps. Balancing on the global router's layers did not close it,
-  and restricting the trunk to M6 and M7 stalled global routing (runs/2026-12-22-top-regions-trial.rst). It needs
-  measuring and mending after detailed routing.
+  and restricting the trunk to M6 and M7 stalled global routing (runs/2026-12-22-top-regions-trial.rst). The ECO now
+  measures and mends it after detailed routing (flow/scripts/top_tap_balance.tcl): on top-route-12 the routed taps
+  spread over 28.0 ps at SS, and 35 delay buffers brought them to 14.6 ps on the ECO session's own timing, a figure
+  no routed database holds yet, since that ECO's route failed its check (eco-route-5).
 * The tile's own tree at SS: 248.6 ps against its 230 ps share and 40.7 ps of skew against 40 (txdfe_tile-6).
   The tile rebuilt from a clean build folder (tile-route-3) repeats tile-route-2's routing pass for pass, and its
   abstract's slow session reads the tree at 211.5 to 254.3 ps, mean 238.0 ps.
