@@ -270,3 +270,23 @@ So the bounded route, which passed on top-route-6's edit of 275 nets (eco-route-
 edit in the two crowded zones. Not tried yet: routing the edit with the router free to move its neighbours (the
 unbounded branch of flow/scripts/eco.tcl, one detailed route over the whole die), or fewer edits in those zones
 (the hold buffers at the port-in strip and the slew buffers on the configuration buses).
+
+Full sign-off before the ECO
+----------------------------
+
+With the ECO's route failed, the finished top of top-route-12 went through the full run, without ``--record``
+because the top is not closed (run txdfe_top-2, ``signoff run signoff/txdfe_top.toml -D top=<copy> -D tile=<tile-route-4
+results> -j 12``, 44 min, 33 of them in drc):
+
+.. code-block:: text
+
+   SIGNOFF FAIL txdfe_top (not signed off): 25 passed; failed: routing; open: slack, clocks, electrical, record;
+   not applicable: frozen, antenna, rebuilt, faults
+   figures: synth_cells=12905 die_area_um2=2.147e+05 cell_area_um2=3403.2 wire_length_um=6.3313e+05 power_mw=271.77
+   setup_slack_ns=-0.007457 hold_slack_ns=-0.016978 timed_endpoints=23134
+
+Against txdfe_top-1 (b707704), equivalence, the RTL match and IR drop now pass, and DRC, LVS, the goals (die area
+214,700 um2 against 217,600) and the function checks pass as before. The failed and open items are those of
+txdfe_top-2p above: the two routing markers, one setup path (-7.5 ps), hold at the port-in strip (-17.0 ps at FF),
+8 data pins at 0.34 ns of slew and 23 clock pins at up to 120.9 ps at TT. The record check stays open until a closed
+top's run is recorded.

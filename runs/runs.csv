@@ -70,6 +70,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-22-top-route-11,2026-12-22,txdfe_top,5_1_grt,8.9,,10.0,0,,,,6dbb0e0,status sticky bits free (variant r4; 6 threads): global route 657703 um after 14 extra iterations; SS setup +8.9 ps; hold +10.0/+10.1/+10.0 ps at SS/TT/FF; west region legalised to full 5 um bins (1.04); not routed
 2026-12-22-top-trial-pins,2026-12-22,txdfe_top,4_cts,,,,,,,,6dbb0e0 with TOP_APB_PIN_REACH=56,APB pins within 56 um of the middle channel (variant r5; 4 threads): west end 0.57 of a 5 um bin at most after global placement and 0.93 after legalisation (3229 outside cells adopted); stopped after the tree
 2026-12-22-top-trial-tall,2026-12-22,txdfe_top,4_cts,,,,,,,,6dbb0e0 with TOP_WEST_HALF_HEIGHT=200,west region at full height (variant r6; 4 threads): fullest 5 um bin 0.99 after legalisation; tree within -7.7 ps (137 delay buffers); stopped after the tree
-2026-12-22-top-route-12,2026-12-22,txdfe_top,6_final,-7.5,-7.5,-17.0,0,2,,12923,cbbff9e (variant r7),region adopting only its own cells; global route 683176 um (27 extra iterations then a full route after GRT-0228); SS setup +3.7 ps and hold +10.0 ps or better by corner at global route; detailed route on 14 threads 8305/1586/1129/267/93/9/2 and 2 to pass 64 in 1 h 6 min; 633125 um; slack figures are sign-off's (txdfe_top-2p)
+2026-12-22-top-route-12,2026-12-22,txdfe_top,6_final,-7.5,-7.5,-17.0,0,2,,12905,cbbff9e (variant r7),region adopting only its own cells; global route 683176 um (27 extra iterations then a full route after GRT-0228); SS setup +3.7 ps and hold +10.0 ps or better by corner at global route; detailed route on 14 threads 8305/1586/1129/267/93/9/2 and 2 to pass 64 in 1 h 6 min; 633125 um; slack figures are sign-off's (txdfe_top-2p)
 2026-12-22-signoff-txdfe_top-2p,2026-12-22,txdfe_top,signoff,-7.5,,-17.0,,2,,,top-route-12 before its ECO,--only timing layout at -j4 (11 min): placement grid parasitics corners constrained exceptions sdc macros power pass; IR passes 1.22% VDD 1.46% VSS (row to remove); routing fails on 2 M3 markers; slack electrical clocks open; power 271.77 mW
 2026-12-22-eco-route-5,2026-12-22,txdfe_top,7_eco,,,,,538,,,11dfd60 on top-route-12,make 7_eco.done on 10 threads: tile taps 28.0 to 14.6 ps with 35 delay buffers (session estimate); repair 33 slew buffers 72 hold buffers 1 resize; bounded route of 407 nets: 122 then 439 violations in the copy over 2 rounds (26 min); check FAIL in 7 min: 538 new markers (379 middle channel 158 west end); 6_1_fill.odb left as it was
+2026-12-22-signoff-txdfe_top-2,2026-12-22,txdfe_top,signoff,-7.5,,-17.0,,2,3403,12905,top-route-12 before its ECO (flow of cbbff9e),full run without --record at -j12 (44 min; drc 33 min): SIGNOFF FAIL: 25 passed (equiv rtl lvs drc ir goals levels among them); failed: routing (2 M3 markers on one net); open: slack clocks electrical record; power 271.77 mW

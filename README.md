@@ -47,7 +47,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile 0.23% VDD, 0.26% VSS | txdfe_tile-ir (tile of b707704); ir passes in txdfe_tile-6 |
 | | | top 1.22% VDD, 1.46% VSS on the routed top of the column-stage RTL with the present grid (3.36% and 3.98% on b707704 with the old grid) | txdfe_top-2p on top-route-12; txdfe_top-1 |
 | tile size | about 28,000 cells | 38,473 cells at synthesis, 5,617 um2 of cells in a 98.55 um square | txdfe_tile-6 |
-| top's own logic | about 13,000 cells | 12,923 cells at synthesis, 16 tiles and 2 SRAMs | top-route-12 |
+| top's own logic | about 13,000 cells | 12,905 cells at synthesis, 16 tiles and 2 SRAMs | txdfe_top-2 on top-route-12 |
 | outline | at most 9,820 um2 (tile), 217,600 um2 (top) | tile 9,712.1 um2 (goal passes); top 933.3 x 230.0 um, 214,706 um2 as floorplanned | txdfe_tile-6; top-route-7 and top-route-12 |
 
 The tile's full run txdfe_tile-6 says SIGNOFF PASS: 27 checks pass in both modes at every corner, among them
@@ -97,13 +97,12 @@ Closed:
 Open (signoff/pending lists each miss with its figure):
 
 * The top on the RTL of the column stages is routed (top-route-12: 1 h 6 min on 14 threads, two M3 spacing markers
-  left on one net) and finished to GDS, but not signed off. A sign-off run of its timing and layout groups before
-  the ECO (txdfe_top-2p, runs/2026-12-22-top-route-12.rst) passes placement, grid, parasitics, power, IR drop (1.22%
-  and 1.46%), port skew and the constraint checks; it fails routing (the two markers) and leaves open slack (setup
-  -7.5 ps on one path of radio 1's read data; hold -17.0 ps at FF on 157 scan and modem inputs into the port-in
-  strip), electrical (8 port-in data pins at 0.34 ns against 0.32 ns) and clock slew (120.9 ps against 60 ps at TT on
-  23 pins of the tree builder's leaf nets to the DAC strip). DRC, LVS, equivalence and the function checks were not
-  run on it. Its ECO stage (eco-route-5) balanced the tile taps from 28.0 to 14.6 ps on its own timing and
+  left on one net) and finished to GDS, but not signed off. Its full sign-off run before the ECO (txdfe_top-2, runs/2026-12-22-top-route-12.rst) says SIGNOFF FAIL with
+  25 checks passing, among them DRC, LVS, equivalence, the RTL match, IR drop (1.22% and 1.46%), port skew, power,
+  the goals and the function checks; it fails routing (the two markers) and leaves open slack (setup -7.5 ps on one
+  path of radio 1's read data; hold -17.0 ps at FF on 157 scan and modem inputs into the port-in strip), electrical
+  (8 port-in data pins at 0.34 ns against 0.32 ns) and clock slew (120.9 ps against 60 ps at TT on 23 pins of the
+  tree builder's leaf nets to the DAC strip). Its ECO stage (eco-route-5) balanced the tile taps from 28.0 to 14.6 ps on its own timing and
   repaired at each corner, but the bounded route of the 407 changed nets failed its check with 538 new markers in the
   middle channel and the west end, so the routed database stays as it was. The top has no row in runs/signoff.csv (the record check) until a full run with
   `--record`.
