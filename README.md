@@ -13,12 +13,13 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 The design is not signed off. The RTL was changed after its freeze for the top's timing (see RTL freeze), and both
 levels were built again on it. The tile is signed off on that RTL: SIGNOFF PASS with 27 checks in both modes at every
-corner, run txdfe_tile-6 (runs/2026-12-22-rebuild-r2.rst), including the new goal on its die area. The top was taken
-on it through placement, the clock tree, global routing and hold repair by corner, with the west end's logic held in
-a placement region, a register stage at each column and a denser power grid (top-route-7, and top-route-12 with the
-region's legalisation mended, runs/2026-12-22-top-route-12.rst), but it has not been signed off on this RTL. Its last sign-off run is that of the top of commit b707704 (txdfe_top-1,
-SIGNOFF FAIL on slack, electrical, clocks and IR drop, runs/2026-12-21-top-route-6.rst), whose misses each stand in
-signoff/pending with their figure and cause. The tile's leakage recovery is signed off on the tile of b707704
+corner, run txdfe_tile-6 (runs/2026-12-22-rebuild-r2.rst), including the new goal on its die area. The top was built
+on it to GDS, with the west end's logic held in a placement region, a register stage at each column and a denser power
+grid, and routed in 1 h 6 min once the region's legalisation was mended (top-route-12,
+runs/2026-12-22-top-route-12.rst). Its full sign-off run (txdfe_top-2) says SIGNOFF FAIL: 25 checks pass, DRC, LVS,
+equivalence and IR drop among them; routing fails on two markers of one net, and slack (setup -7.5 ps, hold -17.0 ps
+at FF), clock slew and data slew stay open in signoff/pending with their figures and causes. Its ECO, which would
+mend them, failed its own route check and was not applied. The tile's leakage recovery is signed off on the tile of b707704
 (txdfe_tile_leakage-1). The figures below name the run that made them.
 
 ## Targets and results
