@@ -31,10 +31,12 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 |---|---|---|---|
 | clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0) |
 | | | top after global routing and the hold sessions, flow's estimate: +3.7 ps at SS | top-route-12 (cbbff9e) |
+| | | top as routed, before its ECO: -7.5 ps at SS on one endpoint (radio 1's SRAM read data into `u_cross.answer[7]`) | txdfe_top-2 on top-route-12 |
 | | | before it: -19.0 ps at SS on radio 1's write data read in one cycle, -1.06 ps with the two-cycle path of the top SDC (checked by the configuration-timing bench at every load) | top-route-7 (RTL of 7f93cc9); its database with the SDC of 24a9dbd |
 | | | top as routed on the RTL before the column stages: -75.4 ps on 4 endpoints (radio 1's write data); flat -75.4 ps and -10.0 ps on the reset to tile 15 | txdfe_top-1, flat-timing on top-route-6 (b707704) |
 | hold at SS and FF | >= 0 | tile +9.9 ps (signed off) | txdfe_tile-6 |
 | | | top after global routing, each corner in a session of its own: +10.3 ps at SS, +10.0 ps at TT, +10.1 ps at FF (margin 10 ps) | top-route-12 |
+| | | top as routed, before its ECO: -0.4 ps at SS, -10.0 ps at TT, -17.0 ps at FF (157 endpoints, scan and modem inputs into the port-in strip) | txdfe_top-2 on top-route-12 |
 | | | top as routed before: -38.0 ps at SS, -36.6 ps at FF on modem input registers | txdfe_top-1 (b707704) |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s, checked by the bench itself in every CI run | bench `workload` in txdfe_tile-6 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` in txdfe_tile-6 |
