@@ -290,3 +290,14 @@ Against txdfe_top-1 (b707704), equivalence, the RTL match and IR drop now pass, 
 txdfe_top-2p above: the two routing markers, one setup path (-7.5 ps), hold at the port-in strip (-17.0 ps at FF),
 8 data pins at 0.34 ns of slew and 23 clock pins at up to 120.9 ps at TT. The record check stays open until a closed
 top's run is recorded.
+
+A route-only ECO for the two markers
+------------------------------------
+
+``ECO_REPAIR=0 TOP_TAP_BALANCE=0`` on a copy of the finished top (run eco-route-6, 10 threads; the first try on 14
+threads crashed in OpenSTA's threaded arrival search before any edit) skips the repair and the tap balance, so only
+net ``_01388_`` of the two markers lost its wires. The bounded route took two rounds in 4 minutes and released one
+held neighbour (``_00922_``); its check failed with 5 new markers, 3 of them of classes the routed top has none of,
+and left the database as routed. The net runs along tile 1's north edge in the middle channel, where all other wiring
+is held, and the bounded route finds no clean path there either. So the two markers need the router free to move
+the wiring round them: the unbounded route of flow/scripts/eco.tcl over the whole die, not yet tried on this top.

@@ -74,3 +74,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-22-signoff-txdfe_top-2p,2026-12-22,txdfe_top,signoff,-7.5,,-17.0,,2,,,top-route-12 before its ECO,--only timing layout at -j4 (11 min): placement grid parasitics corners constrained exceptions sdc macros power pass; IR passes 1.22% VDD 1.46% VSS (row to remove); routing fails on 2 M3 markers; slack electrical clocks open; power 271.77 mW
 2026-12-22-eco-route-5,2026-12-22,txdfe_top,7_eco,,,,,538,,,11dfd60 on top-route-12,make 7_eco.done on 10 threads: tile taps 28.0 to 14.6 ps with 35 delay buffers (session estimate); repair 33 slew buffers 72 hold buffers 1 resize; bounded route of 407 nets: 122 then 439 violations in the copy over 2 rounds (26 min); check FAIL in 7 min: 538 new markers (379 middle channel 158 west end); 6_1_fill.odb left as it was
 2026-12-22-signoff-txdfe_top-2,2026-12-22,txdfe_top,signoff,-7.5,,-17.0,,2,3403,12905,top-route-12 before its ECO (flow of cbbff9e),full run without --record at -j12 (44 min; drc 33 min): SIGNOFF FAIL: 25 passed (equiv rtl lvs drc ir goals levels among them); failed: routing (2 M3 markers on one net); open: slack clocks electrical record; power 271.77 mW
+2026-12-22-eco-route-6,2026-12-22,txdfe_top,7_eco,,,,,5,,,ECO_REPAIR=0 on top-route-12 (flow of 8b46eb1 plus the option),route-only ECO on 10 threads (14 crashed in OpenSTA's threaded arrival search before any edit): net _01388_ of the two markers routed again with all else held; 2 rounds in 4 min releasing _00922_; check FAIL: 5 new markers (3 of a class the input has none of); 6_1_fill.odb left as it was

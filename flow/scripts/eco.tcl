@@ -52,9 +52,13 @@ if {!$bounded_route} {
     global_route -start_incremental
 }
 remove_fillers
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -max_iterations 200
+# ECO_REPAIR = 0 leaves timing as routed and only routes again the nets of the
+# detailed router's markers.
+if {![env_var_equals ECO_REPAIR 0]} {
+    repair_design -slew_margin 15 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -skip_last_gasp
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -max_iterations 200
+}
 detailed_placement
 check_placement -verbose
 
