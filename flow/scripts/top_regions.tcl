@@ -28,6 +28,12 @@ proc region_box {region} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Whether a point lies in a box {x0 y0 x1 y1}, edges included
+proc region_holds {box x y} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
 proc region_adopt {} {
     set block [ord::get_db_block]
     set regions [$block getRegions]
@@ -72,20 +78,17 @@ proc region_adopt {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set over_tile 0
-        foreach tile $tiles {
-            lassign $tile x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set over_tile 1
-                break
-            }
-        }
         foreach {group bounds near} $boxes {
-            lassign $bounds x0 y0 x1 y1
-            set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
-            lassign $near x0 y0 x1 y1
-            set within [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
-            if {$inside || ($over_tile && $within)} {
+            set take [region_holds $bounds $x $y]
+            if {!$take && [region_holds $near $x $y]} {
+                foreach tile $tiles {
+                    if {[region_holds $tile $x $y]} {
+                        set take 1
+                        break
+                    }
+                }
+            }
+            if {$take} {
                 $group addInst $inst
                 incr adopted
                 break

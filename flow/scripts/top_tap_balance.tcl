@@ -68,6 +68,7 @@ set arrivals [tap_arrivals]
 set tap_before [tap_report before $arrivals]
 set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
 set unit 20.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set round 0} {$round < $tap_rounds} {incr round} {
     set padded {}
     dict for {inst arrival} $arrivals {
@@ -77,7 +78,6 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
         # One buffer a round, next to the tile's clk pin, on the leaf net.
         set iterm [$inst findITerm clk]
         set box [$iterm getBBox]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         set name clk_tap_delay_$tap_count
         insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins "[$inst getName]/clk"] \
             -buffer_cell $tap_cell -location [list [expr {[$box xMin] / double($dbu)}] \

@@ -103,6 +103,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
 # hundred changed nets (10% of the first pass in 41 minutes on 3 threads), so
 # the top routes only the changed nets, with all other wiring held.
 export ECO_ROUTE = bounded
-# The ECO first brings the tile clock taps within 10 ps of each other on the
-# routed parasitics (top_tap_balance.tcl).
+# The ECO first brings the tile clock taps within the plan's 20 ps of each
+# other on the routed parasitics (top_tap_balance.tcl).
 export TOP_TAP_BALANCE = 1
