@@ -185,12 +185,20 @@ top-final: top-route
 	$(TOP) finish
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco.done
 
-$(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.py
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+# TOP_ECO_ROUTE = bounded routes the changed nets in eco_route.py with all
+# other wiring held; whole lets the detailed router move any wire (eco.tcl).
+TOP_ECO_ROUTE ?= bounded
+TOP_ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.py flow/scripts/top_clock_slew.tcl \
+	flow/scripts/top_tap_balance.tcl flow/scripts/top_grt_finish.tcl
+
+$(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_ROUTE=$(TOP_ECO_ROUTE)
+ifeq ($(TOP_ECO_ROUTE),bounded)
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=7_eco_route \
 		ECO_STAGE=route
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=7_eco_check \
 		ECO_STAGE=check
+endif
 	$(TOP) do-6_report do-gds
 	touch $@
 

@@ -1,9 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
 
 # CONSTRAINTS AND PARASITICS
-# The flow's SDC again, with port budgets from the built tree, and the routed
-# parasitics at both corners. One set of extraction rules serves both.
+# The database without the flow's written SDC: that copy holds input delays
+# with reference pins, and reading the SDC over it replaced them, after which
+# OpenSTA's threaded arrival search crashed (eco-route-6 on 14 threads, and on
+# 12). The flow's SDC is read once, with port budgets from the built tree, and
+# the routed parasitics at both corners. One set of extraction rules serves both.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TXDFE_SDC)
 set_propagated_clock [all_clocks]
@@ -28,21 +34,12 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 set before [eco_state]
 
-# TILE TAPS
-# The top balances its tile clock taps on the routed wires first
-# (top_tap_balance.tcl), so that repair sees the tiles as they will be clocked.
-if {[env_var_equals TOP_TAP_BALANCE 1]} {
-    source [file join [file dirname [info script]] top_tap_balance.tcl]
-}
-
-# REPAIR
 # The incremental global route starts before any edit, so that it routes the
-# nets that repair creates. The bounded route makes its own global route of
-# the changed nets and needs none here. Slew and capacitance come first, with
-# margin, since the fast corner's Liberty limits are the tighter ones, then
-# setup. Hold is repaired only where it misses, because the flow's margin would
-# add hundreds of buffers to a routed block that meets hold.
+# nets that the edits create. The bounded route makes its own global route of
+# the changed nets and needs none here. Fill comes out first, so that the
+# legaliser finds room for new cells.
 set bounded_route [env_var_equals ECO_ROUTE bounded]
+remove_fillers
 if {!$bounded_route} {
     if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
         source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -51,13 +48,31 @@ if {!$bounded_route} {
     }
     global_route -start_incremental
 }
-remove_fillers
+
+# CLOCK-PIN SLEW AND TILE TAPS
+# The top first puts repeaters on clock nets whose far pins miss sign-off's
+# clock slew (top_clock_slew.tcl), then balances its tile clock taps on the
+# routed wires (top_tap_balance.tcl), so that repair sees the clock pins as
+# they will be clocked.
+if {[env_var_equals TOP_CLOCK_SLEW 1]} {
+    source [file join [file dirname [info script]] top_clock_slew.tcl]
+}
+if {[env_var_equals TOP_TAP_BALANCE 1]} {
+    source [file join [file dirname [info script]] top_tap_balance.tcl]
+}
+
+# REPAIR
+# Slew and capacitance come first, with margin, since the fast corner's Liberty
+# limits are the tighter ones, then setup. Hold is repaired only where it
+# misses (or within ECO_HOLD_MARGIN), because the flow's margin would add
+# hundreds of buffers to a routed block that meets hold.
 # ECO_REPAIR = 0 leaves timing as routed and only routes again the nets of the
 # detailed router's markers.
 if {![env_var_equals ECO_REPAIR 0]} {
     repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -setup_margin 5 -skip_last_gasp
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -max_iterations 200
+    repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}] \
+        -max_buffer_percent 2 -max_iterations 200
 }
 detailed_placement
 check_placement -verbose
@@ -119,13 +134,36 @@ if {$bounded_route} {
     orfs_write_db $::env(RESULTS_DIR)/7_1_eco_edit.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 } else {
-    global_route -end_incremental
+    # This OpenROAD's incremental global route can fail with GRT-0228 on the
+    # top; top_grt_finish routes every net globally again in that case.
+    source [file join [file dirname [info script]] top_grt_finish.tcl]
+    top_grt_finish
 
     # With nothing to route again the router is not started: on an unchanged tile
     # its passes over the whole die found 153 markers that the routed database did
     # not have, and kept them through three passes.
     if {[dict size $touched]} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 30 -verbose 1
+        set drc_out $::env(REPORTS_DIR)/7_eco_drc.rpt
+        set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
+        detailed_route -output_drc $drc_out -droute_end_iter $iterations -verbose 1
+        # The routed database is replaced only by a clean route.
+        set markers 0
+        if {[file readable $drc_out]} {
+            set stream [open $drc_out]
+            foreach line [split [read $stream] "\n"] {
+                if {[regexp {^\s*violation type:} $line]} {
+                    incr markers
+                }
+            }
+            close $stream
+        } else {
+            error "eco: the detailed router wrote no report $drc_out"
+        }
+        puts "eco: $markers detailed-route markers after the ECO's route"
+        if {$markers > 0} {
+            orfs_write_db $::env(RESULTS_DIR)/7_eco_unclean.odb
+            error "eco: the ECO's route left $markers markers (7_eco_drc.rpt); the routed database stays as it was, the attempt is in 7_eco_unclean.odb"
+        }
     }
 
     filler_placement $::env(FILL_CELLS)

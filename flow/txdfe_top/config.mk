@@ -99,10 +99,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
 
 # ECO
-# A plain detailed_route reruns its first passes over the whole die for a few
-# hundred changed nets (10% of the first pass in 41 minutes on 3 threads), so
-# the top routes only the changed nets, with all other wiring held.
-export ECO_ROUTE = bounded
+# How the ECO routes its changed nets is chosen by TOP_ECO_ROUTE in the
+# Makefile (bounded: only the changed nets, with all other wiring held; whole:
+# the detailed router over the whole die).
+export ECO_ROUTE_ITERATIONS = 64
+# Hold is repaired with margin on the routed parasitics: the session loads SS
+# and FF together, and sign-off picks the port budgets' reference register at
+# each corner alone.
+export ECO_HOLD_MARGIN = 8
+# Repeaters on clock nets whose far pins miss sign-off's clock-pin slew
+# (top_clock_slew.tcl), at 55 ps at SS against sign-off's 60 ps at TT.
+export TOP_CLOCK_SLEW = 1
 # The ECO first brings the tile clock taps within the plan's 20 ps of each
 # other on the routed parasitics (top_tap_balance.tcl).
 export TOP_TAP_BALANCE = 1
