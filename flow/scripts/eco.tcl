@@ -10,6 +10,12 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's barred cells, which the flow's own steps bar too. Without it
+# repair_design took HB1xp67 as a wire buffer and left 512 ps of slew on radio
+# 1's read data (eco-route-7). HB4xp67, the delay cell that the hold sessions
+# used (287 of them in top-route-12), stays free for hold repair.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
 set ::clock_tree_built 1
 read_sdc $::env(TXDFE_SDC)
 set_propagated_clock [all_clocks]
@@ -96,7 +102,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # A signal net that the detailed router left in a violation is routed again
 # too (top-route-12 ended with two M3 spacing markers on one net beside a
 # tile's edge, unchanged over its last 58 passes).
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+# A later round reads the report of the round before it (ECO_DRC_REPORT).
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "7_eco"}]
+set drc_report $::env(REPORTS_DIR)/[expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "5_route_drc.rpt"}]
 if {![file readable $drc_report]} {
     error "eco: no detailed-route report $drc_report"
 }
@@ -143,7 +151,7 @@ if {$bounded_route} {
     # its passes over the whole die found 153 markers that the routed database did
     # not have, and kept them through three passes.
     if {[dict size $touched]} {
-        set drc_out $::env(REPORTS_DIR)/7_eco_drc.rpt
+        set drc_out $::env(REPORTS_DIR)/${eco_name}_drc.rpt
         set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
         detailed_route -output_drc $drc_out -droute_end_iter $iterations -verbose 1
         # The routed database is replaced only by a clean route.
@@ -161,8 +169,8 @@ if {$bounded_route} {
         }
         puts "eco: $markers detailed-route markers after the ECO's route"
         if {$markers > 0} {
-            orfs_write_db $::env(RESULTS_DIR)/7_eco_unclean.odb
-            error "eco: the ECO's route left $markers markers (7_eco_drc.rpt); the routed database stays as it was, the attempt is in 7_eco_unclean.odb"
+            orfs_write_db $::env(RESULTS_DIR)/${eco_name}_unclean.odb
+            error "eco: the ECO's route left $markers markers (${eco_name}_drc.rpt); the routed database stays as it was, the attempt is in ${eco_name}_unclean.odb"
         }
     }
 

@@ -8,11 +8,12 @@
 # slew there is the wire's: the same pins read 1.02 to 1.07 times their TT
 # slew at SS and 0.97 to 1.00 times at FF, so a bigger driver does not help.
 #
-# Each clock net with a register or macro clock pin over CLOCK_SLEW_LIMIT ps
-# (at the latest corner loaded, 55 unless set) gets one repeater, which takes
-# over the pins over the limit. It stands halfway between the net's driver and
-# the centre of those pins: each half of the wire then has a quarter of the RC,
-# which is both faster and sharper than one buffer at the pins.
+# Each clock net with a register or macro clock pin that the TT session
+# (top_clock_slew_list.tcl) lists over its limit gets one repeater for each
+# group of those pins within 30 um of each other. It stands halfway between the
+# net's driver and the centre of the group: each half of the wire then has a
+# quarter of the RC, which is both faster and sharper than one buffer at the
+# pins.
 #
 # Sourced by eco.tcl after its BEFORE state and before the tile taps are
 # balanced, so the tap balance measures the tiles behind their repeaters. Needs
@@ -20,28 +21,33 @@
 # parasitics until they are routed, so the figures after it are the session's
 # own and sign-off on the routed ECO decides.
 
-set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 55.0}]
 set slew_cell [expr {[info exists ::env(CLOCK_SLEW_CELL)] ? $::env(CLOCK_SLEW_CELL) : "BUFx8_ASAP7_75t_SL"}]
-
-proc slew_of {pin} {
-    set worst 0.0
-    foreach property {slew_max_rise slew_max_fall} {
-        set value [get_property $pin $property]
-        if {![string is double -strict $value]} {
-            error "top_clock_slew: [get_full_name $pin] has no $property"
-        }
-        set worst [expr {max($worst, $value)}]
-    }
-    return $worst
+set slew_list $::env(RESULTS_DIR)/7_0_clock_slew.txt
+if {![file readable $slew_list]} {
+    error "top_clock_slew: no list of clock pins over the TT limit, $slew_list"
 }
+set slew_listed {}
+set stream [open $slew_list]
+foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "top_clock_slew: cannot read line '$line' of $slew_list"
+    }
+    dict set slew_listed [lindex $line 0] [lindex $line 1]
+}
+close $stream
 
-# {net {{iterm pin} ...}} of the clock pins over the limit, by the net that drives them.
-proc slew_over {limit} {
+# {net {{iterm pin} ...}} of the listed clock pins, by the net that drives them.
+proc slew_over {listed} {
     set over {}
+    set found 0
     foreach pin [all_registers -clock_pins] {
-        if {[slew_of $pin] <= $limit} {
+        if {![dict exists $listed [get_full_name $pin]]} {
             continue
         }
+        incr found
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} {
             error "top_clock_slew: no database pin for [get_full_name $pin]"
@@ -52,26 +58,10 @@ proc slew_over {limit} {
         }
         dict lappend over [$net getName] [list $iterm $pin]
     }
-    return $over
-}
-
-proc slew_report {label limit} {
-    set count 0
-    set worst 0.0
-    set where ""
-    foreach pin [all_registers -clock_pins] {
-        set slew [slew_of $pin]
-        if {$slew > $limit} {
-            incr count
-        }
-        if {$slew > $worst} {
-            set worst $slew
-            set where [get_full_name $pin]
-        }
+    if {$found != [dict size $listed]} {
+        error "top_clock_slew: $found of the [dict size $listed] listed pins found among the clock pins"
     }
-    puts [format "top_clock_slew: %s: %d clock pins over %.1f ps, worst %.1f ps at %s" \
-        $label $count $limit $worst $where]
-    return $count
+    return $over
 }
 
 proc slew_centre {iterm dbu} {
@@ -82,7 +72,7 @@ proc slew_centre {iterm dbu} {
 
 check_placement
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set slew_before [slew_report before $slew_limit]
+puts "top_clock_slew: [dict size $slew_listed] clock pins over the limit at TT"
 set slew_count 0
 # Pins over the limit on one net that lie more than slew_reach um from the
 # first pin of a group start a group of their own: an H-tree leaf drives one
@@ -110,7 +100,7 @@ proc slew_groups {pairs dbu reach} {
     return [lmap group $groups {lindex $group 2}]
 }
 
-dict for {name all_pairs} [slew_over $slew_limit] {
+dict for {name all_pairs} [slew_over $slew_listed] {
     set net [[ord::get_db_block] findNet $name]
     set driver ""
     foreach iterm [$net getITerms] {
@@ -148,7 +138,7 @@ dict for {name all_pairs} [slew_over $slew_limit] {
         set buffer [$inst getName]
         # The global router gives clock nets their own layers (M4 and up).
         [[$inst getFirstOutput] getNet] setSigType CLOCK
-        puts [format "top_clock_slew: %s: %d of its pins over the limit, %s at (%.1f, %.1f) um, %.1f um from the driver" \
+        puts [format "top_clock_slew: %s: %d of its pins listed, %s at (%.1f, %.1f) um, %.1f um from the driver" \
             $name [llength $pairs] $buffer $x $y [expr {abs($sx - $dx) + abs($sy - $dy)}]]
         incr slew_count
     }
@@ -158,5 +148,3 @@ dict for {name all_pairs} [slew_over $slew_limit] {
 detailed_placement
 check_placement -verbose
 puts "top_clock_slew: $slew_count repeaters on clock nets"
-# The new nets have no parasitics yet, so this count is the session's estimate.
-slew_report "after, new nets unrouted" $slew_limit

@@ -68,6 +68,10 @@ set arrivals [tap_arrivals]
 set tap_before [tap_report before $arrivals]
 set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
 set unit 20.0
+# Taps already within the window are left alone (a second ECO round).
+if {$tap_before <= $tap_window} {
+    set tap_rounds 0
+}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set round 0} {$round < $tap_rounds} {incr round} {
     set padded {}

@@ -108,7 +108,8 @@ export ECO_ROUTE_ITERATIONS = 64
 # each corner alone.
 export ECO_HOLD_MARGIN = 8
 # Repeaters on clock nets whose far pins miss sign-off's clock-pin slew
-# (top_clock_slew.tcl), at 55 ps at SS against sign-off's 60 ps at TT.
+# (top_clock_slew.tcl), at 56 ps at TT against sign-off's 60 ps
+# (top_clock_slew_list.tcl).
 export TOP_CLOCK_SLEW = 1
 # The ECO first brings the tile clock taps within the plan's 20 ps of each
 # other on the routed parasitics (top_tap_balance.tcl).
