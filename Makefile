@@ -176,24 +176,18 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 	done
 	touch $@
 
-# As at the tile, the last violations are fixed by an ECO on the routed top, in
-# two rounds. Each lists the clock pins over the slew limit at TT, repairs on
-# the routed parasitics and routes the changed nets, and replaces 6_1_fill.odb
-# only when its route passes. The second round reads the first one's extracted
-# parasitics and repairs hold with more margin, since the first round's
-# session picks the port budgets' reference register for SS and FF together
-# and sign-off at each corner alone (eco-route-7: one modem input left at
-# -5.7 ps at FF).
+# As at the tile, the last violations are fixed by an ECO on the routed top. It
+# lists the clock pins over the slew limit at TT, repairs on the routed
+# parasitics and routes the changed nets, and replaces 6_1_fill.odb only when
+# its route passes.
 top-final: top-route
 	$(TOP) finish
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_2.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco.done
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
 # bounded routes the changed nets in eco_route.py with all other wiring held,
-# which failed its check on top-route-12 (eco-route-5) and serves the first
-# round only.
+# which failed its check on top-route-12 (eco-route-5).
 TOP_ECO_ROUTE ?= whole
-TOP_ECO2_HOLD_MARGIN ?= 15
 TOP_ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.py flow/scripts/top_clock_slew.tcl \
 	flow/scripts/top_clock_slew_list.tcl \
 	flow/scripts/top_tap_balance.tcl flow/scripts/top_grt_finish.tcl
@@ -208,14 +202,6 @@ ifeq ($(TOP_ECO_ROUTE),bounded)
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=7_eco_check \
 		ECO_STAGE=check
 endif
-	$(TOP) do-6_report do-gds
-	touch $@
-
-$(TOP_RESULTS)/7_eco_2.done: $(TOP_RESULTS)/7_eco.done
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_4_clock_slew \
-		CORNERS=typ
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 ECO_ROUTE=whole \
-		ECO_NAME=7_eco_2 ECO_DRC_REPORT=7_eco_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN)
 	$(TOP) do-6_report do-gds
 	touch $@
 
