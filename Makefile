@@ -176,20 +176,26 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 	done
 	touch $@
 
-# As at the tile, the last violations are fixed by an ECO on the routed top. It
-# lists the clock pins over the slew limit at TT, repairs on the routed
-# parasitics and routes the changed nets, and replaces 6_1_fill.odb only when
-# its route passes.
+# As at the tile, the last violations are fixed by an ECO on the routed top, in
+# two rounds. Each lists the clock pins over the slew limit at TT, repairs on
+# the routed parasitics and routes the changed nets over the whole die, and
+# replaces 6_1_fill.odb only when its route passes. The second round works on
+# the first one's extraction: it brings late port registers back into the port
+# window (top_port_window.tcl) and repairs hold with more margin, since the
+# session picks the port budgets' reference register for SS and FF together
+# and sign-off at each corner alone (eco-route-8: one modem input at -6.6 ps
+# at FF, three DAC registers 0.15 ps outside the window).
 top-final: top-route
 	$(TOP) finish
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_2.done
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
 # bounded routes the changed nets in eco_route.py with all other wiring held,
 # which failed its check on top-route-12 (eco-route-5).
 TOP_ECO_ROUTE ?= whole
+TOP_ECO2_HOLD_MARGIN ?= 15
 TOP_ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.py flow/scripts/top_clock_slew.tcl \
-	flow/scripts/top_clock_slew_list.tcl \
+	flow/scripts/top_clock_slew_list.tcl flow/scripts/top_port_window.tcl \
 	flow/scripts/top_tap_balance.tcl flow/scripts/top_grt_finish.tcl
 
 $(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
@@ -202,6 +208,15 @@ ifeq ($(TOP_ECO_ROUTE),bounded)
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=7_eco_check \
 		ECO_STAGE=check
 endif
+	$(TOP) do-6_report do-gds
+	touch $@
+
+$(TOP_RESULTS)/7_eco_2.done: $(TOP_RESULTS)/7_eco.done
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_4_clock_slew \
+		CORNERS=typ
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 ECO_ROUTE=whole \
+		ECO_NAME=7_eco_2 ECO_DRC_REPORT=7_eco_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) \
+		TOP_PORT_WINDOW=1
 	$(TOP) do-6_report do-gds
 	touch $@
 

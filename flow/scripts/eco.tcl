@@ -63,6 +63,9 @@ if {!$bounded_route} {
 if {[env_var_equals TOP_CLOCK_SLEW 1]} {
     source [file join [file dirname [info script]] top_clock_slew.tcl]
 }
+if {[env_var_equals TOP_PORT_WINDOW 1]} {
+    source [file join [file dirname [info script]] top_port_window.tcl]
+}
 if {[env_var_equals TOP_TAP_BALANCE 1]} {
     source [file join [file dirname [info script]] top_tap_balance.tcl]
 }

@@ -105,9 +105,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
 export ECO_ROUTE_ITERATIONS = 64
 # Hold is repaired with margin on the routed parasitics: the session loads SS
 # and FF together, and sign-off picks the port budgets' reference register at
-# each corner alone. At 8 ps one modem input stayed at -5.7 ps at FF in
-# sign-off (eco-route-7).
-export ECO_HOLD_MARGIN = 15
+# each corner alone. The first round uses 8 ps; the second, on the first
+# round's extraction, 15 ps (TOP_ECO2_HOLD_MARGIN in the Makefile), since at 8
+# one modem input stayed at -5.7 ps at FF in sign-off (eco-route-7, eco-route-8).
+export ECO_HOLD_MARGIN = 8
 # Repeaters on clock nets whose far pins miss sign-off's clock-pin slew
 # (top_clock_slew.tcl), at 56 ps at TT against sign-off's 60 ps
 # (top_clock_slew_list.tcl).
