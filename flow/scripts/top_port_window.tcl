@@ -68,3 +68,8 @@ foreach {pin iterm arrival} $window_ports {
     }
 }
 puts "top_port_window: $window_late port registers late, [dict size $window_resized] clock drivers resized"
+# A bigger cell overlaps its neighbours until it is legalised.
+if {[dict size $window_resized]} {
+    detailed_placement
+    check_placement -verbose
+}
