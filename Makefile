@@ -187,7 +187,7 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 # at FF, three DAC registers 0.15 ps outside the window).
 top-final: top-route
 	$(TOP) finish
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_2.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_3.done
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
 # bounded routes the changed nets in eco_route.py with all other wiring held,
@@ -217,6 +217,19 @@ $(TOP_RESULTS)/7_eco_2.done: $(TOP_RESULTS)/7_eco.done
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 ECO_ROUTE=whole \
 		ECO_NAME=7_eco_2 ECO_DRC_REPORT=7_eco_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) \
 		TOP_PORT_WINDOW=1
+	$(TOP) do-6_report do-gds
+	touch $@
+
+# The third round bars the HB4xp67 delay cell: the second round's hold repair
+# put one at a flop's output for its scan load, and its 142 ps at SS made the
+# flop's functional path miss setup by 9.7 ps (eco-route-9). Setup repair on
+# the extraction then resizes it, and hold repair uses buffers.
+$(TOP_RESULTS)/7_eco_3.done: $(TOP_RESULTS)/7_eco_2.done
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_7_clock_slew \
+		CORNERS=typ
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_3 ECO_ROUTE=whole \
+		ECO_NAME=7_eco_3 ECO_DRC_REPORT=7_eco_2_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) \
+		TOP_PORT_WINDOW=1 ECO_DELAY_CELLS=
 	$(TOP) do-6_report do-gds
 	touch $@
 

@@ -12,10 +12,15 @@ read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform's barred cells, which the flow's own steps bar too. Without it
 # repair_design took HB1xp67 as a wire buffer and left 512 ps of slew on radio
-# 1's read data (eco-route-7). HB4xp67, the delay cell that the hold sessions
-# used (287 of them in top-route-12), stays free for hold repair.
+# 1's read data (eco-route-7). ECO_DELAY_CELLS names barred delay cells that
+# hold repair may use all the same (the top's first two rounds: HB4xp67, which
+# the hold sessions use too). An empty list bars them: a 142 ps HB4xp67 that
+# hold repair put at a flop's output for its scan load also delayed its
+# functional load, and that path missed setup by 9.7 ps (eco-route-9).
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_*]
+if {[info exists ::env(ECO_DELAY_CELLS)] && [string trim $::env(ECO_DELAY_CELLS)] ne ""} {
+    unset_dont_use [get_lib_cells $::env(ECO_DELAY_CELLS)]
+}
 set ::clock_tree_built 1
 read_sdc $::env(TXDFE_SDC)
 set_propagated_clock [all_clocks]

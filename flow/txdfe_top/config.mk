@@ -109,6 +109,7 @@ export ECO_ROUTE_ITERATIONS = 64
 # round's extraction, 15 ps (TOP_ECO2_HOLD_MARGIN in the Makefile), since at 8
 # one modem input stayed at -5.7 ps at FF in sign-off (eco-route-7, eco-route-8).
 export ECO_HOLD_MARGIN = 8
+export ECO_DELAY_CELLS = HB4xp67_ASAP7_75t_*
 # Repeaters on clock nets whose far pins miss sign-off's clock-pin slew
 # (top_clock_slew.tcl), at 56 ps at TT against sign-off's 60 ps
 # (top_clock_slew_list.tcl).
