@@ -75,3 +75,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-22-eco-route-5,2026-12-22,txdfe_top,7_eco,,,,,538,,,11dfd60 on top-route-12,make 7_eco.done on 10 threads: tile taps 28.0 to 14.6 ps with 35 delay buffers (session estimate); repair 33 slew buffers 72 hold buffers 1 resize; bounded route of 407 nets: 122 then 439 violations in the copy over 2 rounds (26 min); check FAIL in 7 min: 538 new markers (379 middle channel 158 west end); 6_1_fill.odb left as it was
 2026-12-22-signoff-txdfe_top-2,2026-12-22,txdfe_top,signoff,-7.5,,-17.0,,2,3403,12905,top-route-12 before its ECO (flow of cbbff9e),full run without --record at -j12 (44 min; drc 33 min): SIGNOFF FAIL: 25 passed (equiv rtl lvs drc ir goals levels among them); failed: routing (2 M3 markers on one net); open: slack clocks electrical record; power 271.77 mW
 2026-12-22-eco-route-6,2026-12-22,txdfe_top,7_eco,,,,,5,,,ECO_REPAIR=0 on top-route-12 (flow of 8b46eb1 plus the option),route-only ECO on 10 threads (14 crashed in OpenSTA's threaded arrival search before any edit): net _01388_ of the two markers routed again with all else held; 2 rounds in 4 min releasing _00922_; check FAIL: 5 new markers (3 of a class the input has none of); 6_1_fill.odb left as it was
+2026-12-23-tile-eco-r3,2026-12-23,txdfe_tile,7_eco,6.2,,9.9,,0,5617,38473,897f790 on tile-route-4 (variant r3),tile ECO stage rerun after eco.tcl changed: 0 nets to route again; views written again
+2026-12-23-signoff-txdfe_tile-9,2026-12-23,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,tile of tile-eco-r3 (897f790),full run without --record at -j3 beside other runs: SIGNOFF PASS with 28 checks; figures equal txdfe_tile-8
+2026-12-23-eco-route-7,2026-12-23,txdfe_top,7_eco,-71.2,,-5.7,,0,,,38b4321 on a copy of top-route-12 (variant r7e),first whole-die ECO on 12 threads: 54 slew repeaters at 55 ps SS; 17 tap buffers; 33 slew and 288 hold buffers with 8 ps margin; 1092 nets routed again; detailed route 3529/689/599/25/7/7/0 in 54 min; timing from txdfe_top-3p
+2026-12-23-signoff-txdfe_top-3p,2026-12-23,txdfe_top,signoff,-71.2,,-5.7,,,,,eco-route-7,--only timing at -j4: setup -71.2 ps (SRAM 1 clock repeater and HB1xp67 wire buffers); hold -5.7 ps at FF on one modem input; 1 clock pin at 62.4 ps at TT; 12 data pins over slew
+2026-12-23-eco-route-8,2026-12-23,txdfe_top,7_eco,1.1,,-6.6,,0,,,7664b45 on a copy of top-route-12 (variant r7f),whole-die ECO on 11 threads: 60 TT pins over 56 ps and 21 repeaters; 18 tap buffers (27.0 to 17.6 ps session); 33 slew and 287 hold buffers with 8 ps margin; 1019 nets; detailed route 3023/664/575/9/0 in 59 min; flow final report setup +1.11 ps and no violation
+2026-12-23-signoff-txdfe_top-4p,2026-12-23,txdfe_top,signoff,1.1,,-6.6,,,,,eco-route-8,--only timing at -j10: setup +1.1 ps; hold -5.4/-4.2/-6.6 ps at SS/TT/FF on mdm_sample[349]; clock-pin slew and electrical pass; port skew 47.0 ps against 46.9 at SS on three DAC registers
+2026-12-23-eco-route-9,2026-12-23,txdfe_top,7_eco_2,-9.7,-10.1,6.4,,0,,,9fe24aa second round on eco-route-8 (variant r7f),whole-die ECO on 14 threads: 1 TT pin and 1 repeater; DAC repeater resized to BUFx12f (port window); taps 19.6 ps left alone; 2 slew buffers 1 resize 52 hold buffers with 15 ps margin; 295 nets; detailed route 1363/374/356/0 in 45 min; timing from txdfe_top-5p
+2026-12-23-signoff-txdfe_top-5p,2026-12-23,txdfe_top,signoff,-9.7,,6.4,,,,,eco-route-9,--only timing at -j14: setup -9.7 ps on 2 endpoints (radio 1 read_data[20] to u_cross.answer[20] behind a 142 ps HB4xp67 hold buffer); hold +6.4 ps; clocks (clock-pin slew and port skew) and electrical pass
