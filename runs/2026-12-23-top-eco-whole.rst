@@ -95,6 +95,54 @@ The routed top after eco-route-9. Its clock nets:
 
 .. image:: 2026-12-23-top-eco-clocks.png
 
+Full sign-off after the second round
+------------------------------------
+
+``signoff run signoff/txdfe_top.toml -D top=<eco-route-9 results> -D tile=<tile-route-4 results> -j 8`` (run
+txdfe_top-5, without ``--record``, beside eco-route-10 on 7 threads, about 55 min), with the electrical and clocks rows
+gone from signoff/pending and the slack row holding the setup miss:
+
+.. code-block:: text
+
+   SIGNOFF OPEN txdfe_top (not signed off): 28 passed; open: slack, record; not applicable: frozen, antenna,
+   rebuilt, faults
+   figures: synth_cells=12905 die_area_um2=2.147e+05 core_area_um2=2.122e+05 cell_area_um2=3446.7
+   wire_length_um=6.339e+05 power_mw=271.96 setup_slack_ns=-0.00972 hold_slack_ns=0.00635 timed_endpoints=23134
+
+.. list-table:: Before and after the ECO, sign-off's figures
+   :header-rows: 1
+
+   * - item
+     - top-route-12 (txdfe_top-2)
+     - after eco-route-9 (txdfe_top-5)
+   * - routing
+     - 2 M3 spacing markers
+     - none, 0 of 24,424 nets open
+   * - setup at SS
+     - -7.5 ps, 1 endpoint
+     - -9.7 ps, 2 endpoints
+   * - hold, worst corner
+     - -17.0 ps at FF, 157 endpoints
+     - +6.4 ps
+   * - clock-pin slew at TT
+     - 120.9 ps, 23 pins over 60
+     - 54.7 ps
+   * - port skew at SS (clk)
+     - 28.2 ps
+     - 38.2 ps (limit 46.9)
+   * - data slew at SS
+     - 0.340 ns, 8 pins over 0.32
+     - 0.309 ns
+   * - IR drop
+     - 1.22% VDD, 1.46% VSS
+     - 1.22% VDD, 1.46% VSS
+   * - power (workload, TT)
+     - 271.77 mW
+     - 271.96 mW
+   * - cell area
+     - 3,403.2 um2
+     - 3,446.7 um2
+
 A third round
 -------------
 

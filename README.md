@@ -13,14 +13,12 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 The design is not signed off. The RTL was changed after its freeze for the top's timing (see RTL freeze), and both
 levels were built again on it. The tile is signed off on that RTL: SIGNOFF PASS with 27 checks in both modes at every
-corner, run txdfe_tile-6 (runs/2026-12-22-rebuild-r2.rst), including the new goal on its die area. The top was built
-on it to GDS, with the west end's logic held in a placement region, a register stage at each column and a denser power
-grid, and routed in 1 h 6 min once the region's legalisation was mended (top-route-12,
-runs/2026-12-22-top-route-12.rst). Its full sign-off run (txdfe_top-2) says SIGNOFF FAIL: 25 checks pass, DRC, LVS,
-equivalence and IR drop among them; routing fails on two markers of one net, and slack (setup -7.5 ps, hold -17.0 ps
-at FF), clock slew and data slew stay open in signoff/pending with their figures and causes. Its ECO, which would
-mend them, failed its own route check and was not applied. The tile's leakage recovery is signed off on the tile of b707704
-(txdfe_tile_leakage-1). The figures below name the run that made them.
+corner, run txdfe_tile-6 (runs/2026-12-22-rebuild-r2.rst), including the new goal on its die area, and again on the
+tile the top now uses (txdfe_tile-8, txdfe_tile-9). The top was built on it to GDS, with the west end's logic held in
+a placement region, a register stage at each column and a denser power grid (top-route-12,
+runs/2026-12-22-top-route-12.rst), and its ECO now routes its edits over the whole die and leaves no routing marker
+(runs/2026-12-23-top-eco-whole.rst). Its full sign-off run on the ECO's second round (txdfe_top-5, eco-route-9) says SIGNOFF OPEN with 28 checks passing, routing, DRC, LVS, equivalence, IR drop, clocks and electrical among them; slack stays open in signoff/pending (setup -9.7 ps at SS on two endpoints behind a hold buffer, hold +6.4 ps), and the record check waits for a closed top's run with `--record`. The tile's leakage recovery is signed off on the tile of
+b707704 (txdfe_tile_leakage-1). The figures below name the run that made them.
 
 ## Targets and results
 
@@ -31,13 +29,16 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 |---|---|---|---|
 | clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0) |
 | | | top after global routing and the hold sessions, flow's estimate: +3.7 ps at SS | top-route-12 (cbbff9e) |
+| | | top after two rounds of its ECO: -9.7 ps at SS on two endpoints (radio 1's `read_data[20]` into `u_cross.answer[20]`, behind a hold buffer); +1.1 ps after the first round | txdfe_top-5 on eco-route-9 (9fe24aa); txdfe_top-4p on eco-route-8 |
 | | | top as routed, before its ECO: -7.5 ps at SS on one endpoint (radio 1's SRAM read data into `u_cross.answer[7]`) | txdfe_top-2 on top-route-12 |
 | | | before it: -19.0 ps at SS on radio 1's write data read in one cycle, -1.06 ps with the two-cycle path of the top SDC (checked by the configuration-timing bench at every load) | top-route-7 (RTL of 7f93cc9); its database with the SDC of 24a9dbd |
 | | | top as routed on the RTL before the column stages: -75.4 ps on 4 endpoints (radio 1's write data); flat -75.4 ps and -10.0 ps on the reset to tile 15 | txdfe_top-1, flat-timing on top-route-6 (b707704) |
 | hold at SS and FF | >= 0 | tile +9.9 ps (signed off) | txdfe_tile-6 |
 | | | top after global routing, each corner in a session of its own: +10.3 ps at SS, +10.0 ps at TT, +10.1 ps at FF (margin 10 ps) | top-route-12 |
+| | | top after two rounds of its ECO: +6.4 ps, the worst corner's | txdfe_top-5 on eco-route-9 |
 | | | top as routed, before its ECO: -0.4 ps at SS, -10.0 ps at TT, -17.0 ps at FF (157 endpoints, scan and modem inputs into the port-in strip) | txdfe_top-2 on top-route-12 |
 | | | top as routed before: -38.0 ps at SS, -36.6 ps at FF on modem input registers | txdfe_top-1 (b707704) |
+| clock-pin slew at TT, port skew | 60 ps; 46.9 ps (5% of the period) | top after its ECO: 54.7 ps; port skew 38.2 ps at SS; before it 120.9 ps on 23 pins | txdfe_top-5 on eco-route-9; txdfe_top-2 |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s, checked by the bench itself in every CI run | bench `workload` in txdfe_tile-6 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` in txdfe_tile-6 |
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 15.8% SLVT, 79.4% RVT of 39,977 cells, 84.05 uW at TT | vt-leakage on txdfe_tile-6 |
@@ -99,16 +100,15 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top on the RTL of the column stages is routed (top-route-12: 1 h 6 min on 14 threads, two M3 spacing markers
-  left on one net) and finished to GDS, but not signed off. Its full sign-off run before the ECO (txdfe_top-2, runs/2026-12-22-top-route-12.rst) says SIGNOFF FAIL with
-  25 checks passing, among them DRC, LVS, equivalence, the RTL match, IR drop (1.22% and 1.46%), port skew, power,
-  the goals and the function checks; it fails routing (the two markers) and leaves open slack (setup -7.5 ps on one
-  path of radio 1's read data; hold -17.0 ps at FF on 157 scan and modem inputs into the port-in strip), electrical
-  (8 port-in data pins at 0.34 ns against 0.32 ns) and clock slew (120.9 ps against 60 ps at TT on 23 pins of the
-  tree builder's leaf nets to the DAC strip). Its ECO stage (eco-route-5) balanced the tile taps from 28.0 to 14.6 ps on its own timing and
-  repaired at each corner, but the bounded route of the 407 changed nets failed its check with 538 new markers in the
-  middle channel and the west end, so the routed database stays as it was. The top has no row in runs/signoff.csv (the record check) until a full run with
-  `--record`.
+* The top on the RTL of the column stages is routed (top-route-12) and taken through two rounds of its ECO over the
+  whole die (eco-route-8 and eco-route-9, runs/2026-12-23-top-eco-whole.rst). Its full sign-off run (txdfe_top-5)
+  says SIGNOFF OPEN with 28 checks passing: routing (no marker), DRC, LVS, equivalence, the RTL match, IR drop (1.22%
+  and 1.46%), clocks (clock-pin slew 54.7 ps at TT against 60, port skew 38.2 ps at SS against 46.9), electrical,
+  power (272 mW), the goals and the function checks. Slack is open: setup -9.7 ps at SS on two endpoints, radio 1's
+  `read_data[20]` into `u_cross.answer[20]`, behind a 142 ps HB4xp67 hold buffer that the second round's hold repair
+  put at the flop's output for its scan load; hold is +6.4 ps at every corner. A third round with that delay cell
+  barred (eco-route-10) is the fix. The top has no row in runs/signoff.csv (the record check) until a closed top's
+  full run with `--record`.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
@@ -121,16 +121,19 @@ Open (signoff/pending lists each miss with its figure):
   1's loader and SRAM wrapper in the east end, as the plan wants, needs a register stage on their answers to the APB
   crossing and on the NCO words into the loader: with them in the east end those paths missed by up to 173 ps at
   placement (runs/2026-12-22-top-regions-trial.rst).
-* The top's ECO on the routed database is now bounded: it routes only the changed nets with all other wiring held
-  (eco-route-4 on top-route-6's edit: 51 min on 8 threads, its check passing, runs/2026-12-22-top-eco-route.rst). On
-  top-route-12's edit of 407 nets it failed its check (eco-route-5: 538 new markers where all other wiring is held);
-  the unbounded route over the whole die is not yet tried on it.
-* The top's clock tree as routed: the tile taps spread over 51.9 ps (limit 20 ps) on the routed top of b707704,
-  where the global route of the same tree shows 14.7 ps. Balancing on the global router's layers did not close it,
-  and restricting the trunk to M6 and M7 stalled global routing (runs/2026-12-22-top-regions-trial.rst). The ECO now
-  measures and mends it after detailed routing (flow/scripts/top_tap_balance.tcl): on top-route-12 the routed taps
-  spread over 28.0 ps at SS, and 35 delay buffers brought them to 14.6 ps on the ECO session's own timing, a figure
-  no routed database holds yet, since that ECO's route failed its check (eco-route-5).
+* The top's ECO routes its edits with the detailed router free over the whole die (``TOP_ECO_ROUTE = whole``) and
+  replaces the routed database only when the router leaves no marker. Each of its three runs on top-route-12 did so in
+  45 to 59 minutes on 11 to 14 threads, where the bounded route, which holds all other wiring, had failed its check
+  (eco-route-5 and eco-route-6). It now runs in rounds on the previous round's extraction: clock-pin slew from a TT
+  session (flow/scripts/top_clock_slew_list.tcl, flow/scripts/top_clock_slew.tcl), the port window
+  (flow/scripts/top_port_window.tcl), the tile taps, then repair. The flow's hold sessions at global route read the
+  port strip's short data paths about 26 ps slower than extracted (the nets' capacitance 1.8 times as much), which is
+  why hold there is repaired on the extraction.
+* The top's clock tree as routed: the ECO balances the tile taps on the extraction (flow/scripts/top_tap_balance.tcl).
+  They spread over 19.6 ps at SS on eco-route-8's extraction and 20.8 ps on eco-route-9's, against the plan's 20 ps,
+  but the slew repeaters in front of the tile clk pins and the tap padding moved the taps later, to 343.6 to
+  366.8 ps at SS (late arrival, ECO session) against 315.4 to 342.3 ps before the ECO, so insertion over both levels
+  is likely over its 590 ps now. The own insertion check has not been run on the ECO's databases.
 * The tile's own tree at SS: 248.6 ps against its 230 ps share and 40.7 ps of skew against 40 (txdfe_tile-6).
   The tile rebuilt from a clean build folder (tile-route-3) repeats tile-route-2's routing pass for pass, and its
   abstract's slow session reads the tree at 211.5 to 254.3 ps, mean 238.0 ps.
