@@ -84,3 +84,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-eco-route-9,2026-12-23,txdfe_top,7_eco_2,-9.7,-10.1,6.4,,0,,,9fe24aa second round on eco-route-8 (variant r7f),whole-die ECO on 14 threads: 1 TT pin and 1 repeater; DAC repeater resized to BUFx12f (port window); taps 19.6 ps left alone; 2 slew buffers 1 resize 52 hold buffers with 15 ps margin; 295 nets; detailed route 1363/374/356/0 in 45 min; timing from txdfe_top-5p
 2026-12-23-signoff-txdfe_top-5p,2026-12-23,txdfe_top,signoff,-9.7,,6.4,,,,,eco-route-9,--only timing at -j14: setup -9.7 ps on 2 endpoints (radio 1 read_data[20] to u_cross.answer[20] behind a 142 ps HB4xp67 hold buffer); hold +6.4 ps; clocks (clock-pin slew and port skew) and electrical pass
 2026-12-23-signoff-txdfe_top-5,2026-12-23,txdfe_top,signoff,-9.7,-10.1,6.4,,0,3447,12905,eco-route-9 (9fe24aa),full run without --record at -j8 beside eco-route-10: SIGNOFF OPEN with 28 passed (routing drc lvs equiv rtl ir clocks electrical power goals among them); open: slack (setup -9.7 ps) and record; IR 1.22% VDD 1.46% VSS; clock-pin slew 54.7 ps at TT; port skew 38.2 ps at SS; power 271.96 mW
+2026-12-23-flat-timing-txdfe_top-5,2026-12-23,txdfe_top,flat,-9.7,-10.1,37.8,,,,,txdfe_top-5 (eco-route-9) with txdfe_tile-8,make flat-timing slow session only (15 min on 2 threads): setup -9.7 ps; hold +37.8 ps; insertion 586.6 ps skew 77.7 ps; top tree 344.3 ps with 19.7 ps between tiles; tile trees to 245.9 ps; port strips 46.9 ps loaders 39.0 ps column stages 51.8 ps from the tile flops' mean; FAIL
