@@ -222,8 +222,9 @@ $(TOP_RESULTS)/7_eco_2.done: $(TOP_RESULTS)/7_eco.done
 
 # The third round bars the HB4xp67 delay cell: the second round's hold repair
 # put one at a flop's output for its scan load, and its 142 ps at SS made the
-# flop's functional path miss setup by 9.7 ps (eco-route-9). Setup repair on
-# the extraction then resizes it, and hold repair uses buffers.
+# flop's functional path miss setup by 9.7 ps (eco-route-9). On the extraction
+# setup repair mends that path (in eco-route-10 by three Vt swaps on it), and
+# new hold buffers are buffers, not delay cells.
 $(TOP_RESULTS)/7_eco_3.done: $(TOP_RESULTS)/7_eco_2.done
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_7_clock_slew \
 		CORNERS=typ

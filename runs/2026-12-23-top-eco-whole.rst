@@ -148,5 +148,34 @@ A third round
 
 The setup miss of eco-route-9 comes from the hold repair itself: with the HB4xp67 delay cell free, one cell gave the
 scan load its 15 ps of margin and cost the functional load 142 ps at SS, and the session's estimate of the new net
-did not show the miss. A third round on eco-route-9's extraction (``7_eco_3.done``) bars that cell, so that setup
-repair on the extraction resizes it and hold repair uses buffers.
+did not show the miss. A third round on eco-route-9's extraction (``7_eco_3.done``, run eco-route-10 on a copy,
+variant r7g, 7 threads beside the sign-off of eco-route-9 and CI) bars that cell for new hold buffers:
+
+* the TT list was empty; the tile taps, 20.8 ps apart on eco-route-9's extraction, got 11 delay buffers and read
+  13.0 ps on the session's timing;
+* setup repair took the path from -9.7 to +8.1 ps on the session's timing by three Vt swaps on it (the HB4xp67 stays);
+  hold repair added 3 buffers; 68 nets were routed again;
+* the detailed route left 541, 283, 265, 2, 2 and 0 markers in 1 h 40 min.
+
+Sign-off's timing items on it (txdfe_top-6p, ``--only timing``): setup +9.9 ps at SS, hold +6.3 ps, clock-pin slew
+54.7 ps at TT, port skew 38.2 ps at SS, electrical passing; only the pending slack row, with nothing left to cover,
+failed, and it left signoff/pending with the record row before the full run.
+
+Full sign-off after the third round
+-----------------------------------
+
+``signoff run signoff/txdfe_top.toml -D top=<eco-route-10 results> -D tile=<tile-route-4 results> -j 14 --record``
+(run txdfe_top-6, 31 min), with the slack and record rows gone from signoff/pending:
+
+.. code-block:: text
+
+   SIGNOFF PASS txdfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=12905 die_area_um2=2.147e+05 core_area_um2=2.122e+05 cell_area_um2=3448.2
+   wire_length_um=6.3392e+05 power_mw=272 setup_slack_ns=0.009875 hold_slack_ns=0.006337 timed_endpoints=23134
+
+Its figures are in runs/signoff.csv. DRC, LVS (metal and vias traced to the cells' pins; the kit has no LVS deck),
+equivalence, the RTL match, routing (0 of 24,438 nets open, no marker), IR drop (1.22% VDD at tile 3, 1.46% VSS at
+SRAM 1), clocks, electrical, slack in both modes at SS, TT and FF, power and the goals pass. The database was made by
+three ECO rounds run one by one on a copy of top-route-12, with the scripts of 7664b45 (round 1), 9fe24aa (round 2)
+and cfe1675 (round 3); the Makefile's ``top-final`` now runs the same three rounds, but has not been run from a clean
+checkout.

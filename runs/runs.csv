@@ -85,3 +85,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-signoff-txdfe_top-5p,2026-12-23,txdfe_top,signoff,-9.7,,6.4,,,,,eco-route-9,--only timing at -j14: setup -9.7 ps on 2 endpoints (radio 1 read_data[20] to u_cross.answer[20] behind a 142 ps HB4xp67 hold buffer); hold +6.4 ps; clocks (clock-pin slew and port skew) and electrical pass
 2026-12-23-signoff-txdfe_top-5,2026-12-23,txdfe_top,signoff,-9.7,-10.1,6.4,,0,3447,12905,eco-route-9 (9fe24aa),full run without --record at -j8 beside eco-route-10: SIGNOFF OPEN with 28 passed (routing drc lvs equiv rtl ir clocks electrical power goals among them); open: slack (setup -9.7 ps) and record; IR 1.22% VDD 1.46% VSS; clock-pin slew 54.7 ps at TT; port skew 38.2 ps at SS; power 271.96 mW
 2026-12-23-flat-timing-txdfe_top-5,2026-12-23,txdfe_top,flat,-9.7,-10.1,37.8,,,,,txdfe_top-5 (eco-route-9) with txdfe_tile-8,make flat-timing slow session only (15 min on 2 threads): setup -9.7 ps; hold +37.8 ps; insertion 586.6 ps skew 77.7 ps; top tree 344.3 ps with 19.7 ps between tiles; tile trees to 245.9 ps; port strips 46.9 ps loaders 39.0 ps column stages 51.8 ps from the tile flops' mean; FAIL
+2026-12-23-eco-route-10,2026-12-23,txdfe_top,7_eco_3,9.9,0,6.3,,0,,,cfe1675 third round on a copy of eco-route-9 (variant r7g),whole-die ECO on 7 threads beside sign-off and CI: HB4xp67 barred; setup repair -9.7 to +8.1 ps (session) with 3 Vt swaps; 3 hold buffers with 15 ps margin; taps 20.8 to 13.0 ps with 11 delay buffers (session); 68 nets; detailed route 541/283/265/2/2/0 in 1 h 40 min; timing from txdfe_top-6p
+2026-12-23-signoff-txdfe_top-6p,2026-12-23,txdfe_top,signoff,9.9,,6.3,,,,,eco-route-10,--only timing at -j14: setup +9.9 ps; hold +6.3 ps; clock-pin slew 54.7 ps at TT; port skew 38.2 ps at SS; electrical pass; only the stale pending slack row fails
+2026-12-23-signoff-txdfe_top-6,2026-12-23,txdfe_top,signoff,9.9,0,6.3,,0,3448,12905,eco-route-10 (cfe1675),full run with --record at -j14 (31 min): SIGNOFF PASS with 29 checks (drc lvs equiv rtl routing ir clocks electrical slack power goals levels among them); figures written to runs/signoff.csv; IR 1.22% VDD 1.46% VSS; power 272.0 mW

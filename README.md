@@ -11,14 +11,15 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 ![Placed top, run top-route-12: the west end's logic in its region, a register stage at each column](runs/2026-12-22-top-route-12-place.png)
 
-The design is not signed off. The RTL was changed after its freeze for the top's timing (see RTL freeze), and both
-levels were built again on it. The tile is signed off on that RTL: SIGNOFF PASS with 27 checks in both modes at every
-corner, run txdfe_tile-6 (runs/2026-12-22-rebuild-r2.rst), including the new goal on its die area, and again on the
-tile the top now uses (txdfe_tile-8, txdfe_tile-9). The top was built on it to GDS, with the west end's logic held in
-a placement region, a register stage at each column and a denser power grid (top-route-12,
-runs/2026-12-22-top-route-12.rst), and its ECO now routes its edits over the whole die and leaves no routing marker
-(runs/2026-12-23-top-eco-whole.rst). Its full sign-off run on the ECO's second round (txdfe_top-5, eco-route-9) says SIGNOFF OPEN with 28 checks passing, routing, DRC, LVS, equivalence, IR drop, clocks and electrical among them; slack stays open in signoff/pending (setup -9.7 ps at SS on two endpoints behind a hold buffer, hold +6.4 ps), and the record check waits for a closed top's run with `--record`. The tile's leakage recovery is signed off on the tile of
-b707704 (txdfe_tile_leakage-1). The figures below name the run that made them.
+Both levels say SIGNOFF PASS, each on its own database: the tile on the RTL of the column stages (txdfe_tile-6, and
+again on the tile the top uses, txdfe_tile-8 and txdfe_tile-9; runs/2026-12-22-rebuild-r2.rst) and the top built on
+it (txdfe_top-6, recorded in runs/signoff.csv), after three rounds of its ECO over the whole die
+(runs/2026-12-23-top-eco-whole.rst). The RTL was changed after its freeze for the top's timing (see RTL freeze). The
+work is not done: the rounds that made the signed-off top were run one by one on one database, and `make signoff`
+from a clean checkout has not been run; our own checks still fail on the clock tree's budgets between the levels and
+were not all run on the final top (see below); the top's leakage recovery and release are still to come. The tile's
+leakage recovery is signed off on the tile of b707704 (txdfe_tile_leakage-1). The figures below name the run that
+made them.
 
 ## Targets and results
 
@@ -29,16 +30,18 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 |---|---|---|---|
 | clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0) |
 | | | top after global routing and the hold sessions, flow's estimate: +3.7 ps at SS | top-route-12 (cbbff9e) |
+| | | top after three rounds of its ECO: +9.9 ps at SS (signed off) | txdfe_top-6 on eco-route-10 (cfe1675) |
 | | | top after two rounds of its ECO: -9.7 ps at SS on two endpoints (radio 1's `read_data[20]` into `u_cross.answer[20]`, behind a hold buffer); +1.1 ps after the first round | txdfe_top-5 on eco-route-9 (9fe24aa); txdfe_top-4p on eco-route-8 |
 | | | top as routed, before its ECO: -7.5 ps at SS on one endpoint (radio 1's SRAM read data into `u_cross.answer[7]`) | txdfe_top-2 on top-route-12 |
 | | | before it: -19.0 ps at SS on radio 1's write data read in one cycle, -1.06 ps with the two-cycle path of the top SDC (checked by the configuration-timing bench at every load) | top-route-7 (RTL of 7f93cc9); its database with the SDC of 24a9dbd |
 | | | top as routed on the RTL before the column stages: -75.4 ps on 4 endpoints (radio 1's write data); flat -75.4 ps and -10.0 ps on the reset to tile 15 | txdfe_top-1, flat-timing on top-route-6 (b707704) |
 | hold at SS and FF | >= 0 | tile +9.9 ps (signed off) | txdfe_tile-6 |
 | | | top after global routing, each corner in a session of its own: +10.3 ps at SS, +10.0 ps at TT, +10.1 ps at FF (margin 10 ps) | top-route-12 |
+| | | top after three rounds of its ECO: +6.3 ps, the worst corner's (signed off) | txdfe_top-6 on eco-route-10 |
 | | | top after two rounds of its ECO: +6.4 ps, the worst corner's | txdfe_top-5 on eco-route-9 |
 | | | top as routed, before its ECO: -0.4 ps at SS, -10.0 ps at TT, -17.0 ps at FF (157 endpoints, scan and modem inputs into the port-in strip) | txdfe_top-2 on top-route-12 |
 | | | top as routed before: -38.0 ps at SS, -36.6 ps at FF on modem input registers | txdfe_top-1 (b707704) |
-| clock-pin slew at TT, port skew | 60 ps; 46.9 ps (5% of the period) | top after its ECO: 54.7 ps; port skew 38.2 ps at SS; before it 120.9 ps on 23 pins | txdfe_top-5 on eco-route-9; txdfe_top-2 |
+| clock-pin slew at TT, port skew | 60 ps; 46.9 ps (5% of the period) | top after its ECO: 54.7 ps; port skew 38.2 ps at SS; before it 120.9 ps on 23 pins | txdfe_top-6 on eco-route-10, txdfe_top-5 on eco-route-9; txdfe_top-2 |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s, checked by the bench itself in every CI run | bench `workload` in txdfe_tile-6 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` in txdfe_tile-6 |
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 15.8% SLVT, 79.4% RVT of 39,977 cells, 84.05 uW at TT | vt-leakage on txdfe_tile-6 |
@@ -98,21 +101,20 @@ Closed:
   power grid that reads 1.50% and 1.58% of static drop against the top's 2.0% (on the top of b707704 with the grid
   rebuilt, txdfe_top-ir-2).
 * The top of b707704 from RTL to GDS, routed clean (top-route-6), with its `signoff run` in full (txdfe_top-1).
+* The top on the RTL of the column stages, signed off: SIGNOFF PASS with 29 checks in both modes at every corner
+  (txdfe_top-6, recorded), after three rounds of its ECO over the whole die: setup +9.9 ps at SS, hold +6.3 ps,
+  clock-pin slew 54.7 ps at TT, port skew 38.2 ps at SS, IR drop 1.22% and 1.46%, power 272.0 mW, no routing marker.
 * Our own checks: scan shift simulation of every chain, the four-state reset check in Icarus, flat timing, insertion
   delay and skew, Vt mix and leakage before and after recovery, and utilization, each shown failing on a bad input.
 * The integration notes (doc/integration.rst) and the model's hand-off note (model/README.rst).
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top on the RTL of the column stages is routed (top-route-12) and taken through two rounds of its ECO over the
-  whole die (eco-route-8 and eco-route-9, runs/2026-12-23-top-eco-whole.rst). Its full sign-off run (txdfe_top-5)
-  says SIGNOFF OPEN with 28 checks passing: routing (no marker), DRC, LVS, equivalence, the RTL match, IR drop (1.22%
-  and 1.46%), clocks (clock-pin slew 54.7 ps at TT against 60, port skew 38.2 ps at SS against 46.9), electrical,
-  power (272 mW), the goals and the function checks. Slack is open: setup -9.7 ps at SS on two endpoints, radio 1's
-  `read_data[20]` into `u_cross.answer[20]`, behind a 142 ps HB4xp67 hold buffer that the second round's hold repair
-  put at the flop's output for its scan load; hold is +6.4 ps at every corner. A third round with that delay cell
-  barred (eco-route-10) is the fix. The top has no row in runs/signoff.csv (the record check) until a closed top's
-  full run with `--record`.
+* The top's ECO now needs three rounds over the whole die (eco-route-8, -9, -10), and the signed-off database was made
+  round by round on one copy of top-route-12 as the scripts changed (the record names each round's commit). The
+  Makefile's `top-final` runs the same three rounds, but not yet from a clean checkout, and `make signoff` as a whole
+  has not been run. The third round's tap padding and the clock-slew repeaters move the tile taps later, against the
+  top's 330 ps share of the tree.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
