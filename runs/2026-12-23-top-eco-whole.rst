@@ -179,3 +179,11 @@ SRAM 1), clocks, electrical, slack in both modes at SS, TT and FF, power and the
 three ECO rounds run one by one on a copy of top-route-12, with the scripts of 7664b45 (round 1), 9fe24aa (round 2)
 and cfe1675 (round 3); the Makefile's ``top-final`` now runs the same three rounds, but has not been run from a clean
 checkout.
+
+Flat timing on the signed-off top (``make -k flat-timing`` with txdfe_top-6's extraction and the tile of
+txdfe_tile-8 in all 16 copies): setup +6.2 ps at SS, hold +39.2 ps at SS and +10.4 ps at FF, but the clock part
+fails: insertion 591.2 ps at SS against 590 (it read 586.6 ps after the second round), the top's tree 348.8 ps
+against its 330 ps share with the taps 10.3 ps apart, and the port strips, loaders and column stages up to 56.2,
+48.3 and 61.1 ps from the tile flops' mean at SS against the plan's 30 ps. The third round's tap padding (11
+buffers) and the slew repeaters in front of the tile clk pins moved the taps later, and the top's registers were
+not moved with them. Scan shift and the four-state reset check were not run on this top.

@@ -88,3 +88,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-eco-route-10,2026-12-23,txdfe_top,7_eco_3,9.9,0,6.3,,0,,,cfe1675 third round on a copy of eco-route-9 (variant r7g),whole-die ECO on 7 threads beside sign-off and CI: HB4xp67 barred; setup repair -9.7 to +8.1 ps (session) with 3 Vt swaps; 3 hold buffers with 15 ps margin; taps 20.8 to 13.0 ps with 11 delay buffers (session); 68 nets; detailed route 541/283/265/2/2/0 in 1 h 40 min; timing from txdfe_top-6p
 2026-12-23-signoff-txdfe_top-6p,2026-12-23,txdfe_top,signoff,9.9,,6.3,,,,,eco-route-10,--only timing at -j14: setup +9.9 ps; hold +6.3 ps; clock-pin slew 54.7 ps at TT; port skew 38.2 ps at SS; electrical pass; only the stale pending slack row fails
 2026-12-23-signoff-txdfe_top-6,2026-12-23,txdfe_top,signoff,9.9,0,6.3,,0,3448,12905,eco-route-10 (cfe1675),full run with --record at -j14 (31 min): SIGNOFF PASS with 29 checks (drc lvs equiv rtl routing ir clocks electrical slack power goals levels among them); figures written to runs/signoff.csv; IR 1.22% VDD 1.46% VSS; power 272.0 mW
+2026-12-23-flat-timing-txdfe_top-6,2026-12-23,txdfe_top,flat,6.2,0,10.4,,,,,txdfe_top-6 (eco-route-10) with txdfe_tile-8,make -k flat-timing on 6 threads (7 min a corner): setup +6.2 ps SS +250.4 ps FF; hold +39.2 ps SS +10.4 ps FF; insertion 591.2 ps against 590 and skew 82.3 ps at SS; top tree 348.8 ps with taps 10.3 ps apart; strips 56.2 loaders 48.3 column stages 61.1 ps from the tile mean at SS; FAIL on the clock budgets

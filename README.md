@@ -48,10 +48,12 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | | | rebuilt tile after leakage recovery: 15.8% to 5.7% SLVT, 88.1% RVT, TT leakage 84.05 to 46.17 uW, power 14.98 to 14.72 mW (signed off) | txdfe_tile_leakage-2 (tile RTL of 92336ca) |
 | | | tile of b707704 after leakage recovery: 19.5% to 4.3% SLVT, TT leakage 98.2 to 41.3 uW (signed off) | txdfe_tile_leakage-1 (b707704 with ab8676c's scripts) |
 | | | top 11.4% SLVT, 62.8% RVT of 20,574 cells | vt-leakage on txdfe_top-1 (b707704) |
-| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 586.6 ps, skew 77.7 ps at SS (the top after two ECO rounds with its signed-off tile) | flat-timing on txdfe_top-5 (eco-route-9) |
+| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 591.2 ps, skew 82.3 ps at SS on the signed-off top with its signed-off tile (416.6 and 62.7 ps at FF) | flat-timing on txdfe_top-6 (eco-route-10) |
+| | | 586.6 ps, skew 77.7 ps at SS (the top after two ECO rounds with its signed-off tile) | flat-timing on txdfe_top-5 (eco-route-9) |
 | | | 578.0 ps, skew 92.3 ps at SS (routed top of b707704 with its signed-off tile) | flat-timing on top-route-6 |
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 207.9 to 248.6 ps, mean 232.2 ps, skew 40.7 ps at SS (34.2 ps at FF) | clock-tile on txdfe_tile-6 |
-| top's share of the tree | 330 ps, 20 ps between tiles | 344.3 ps, 19.7 ps between tiles, after the ECO's tap balance and slew repeaters | flat-timing on txdfe_top-5 (eco-route-9) |
+| top's share of the tree | 330 ps, 20 ps between tiles | 348.8 ps, 10.3 ps between tiles on the signed-off top | flat-timing on txdfe_top-6 (eco-route-10) |
+| | | 344.3 ps, 19.7 ps between tiles, after the ECO's tap balance and slew repeaters | flat-timing on txdfe_top-5 (eco-route-9) |
 | | | 326.3 ps, 51.9 ps between tiles as routed; 14.7 ps at global route on the same tree | flat-timing on top-route-6; top-grt-balance-trial |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile 0.23% VDD, 0.26% VSS | txdfe_tile-ir (tile of b707704); ir passes in txdfe_tile-6 |
 | | | top 1.22% VDD, 1.46% VSS on the routed top of the column-stage RTL with the present grid (3.36% and 3.98% on b707704 with the old grid) | txdfe_top-2p on top-route-12; txdfe_top-1 |
@@ -72,8 +74,8 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 | scan shift, top | routed top (top-route-6, 6_final), signed-off tile in every copy | pass: 18 chains of 320 to 4,589 flops (tiles included) through all 16 tiles, 71,325 flops, 9,242 shift cycles |
 | four-state reset, tile | rebuilt tile (tile-route-2) | pass: `lane_out` and `stream_error` known and zero |
 | four-state reset, top | same routed top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
-| flat timing, SS | signed-off tile (txdfe_tile-8) in all 16 copies, the top after two ECO rounds with the extraction of txdfe_top-5 | fail: setup -9.7 ps (the path of txdfe_top-5), hold +37.8 ps, across tile boundaries +128.8 ps setup and +56.9 ps hold; the FF session was not run |
-| insertion and skew, SS | same | fail: 586.6 ps and 77.7 ps (pass against 590 and 100), top tree 344.3 ps against 330 with 19.7 ps between tiles (pass against 20), tile trees up to 245.9 ps against 230 with 40.5 ps of skew against 40, port strips 46.9 ps, loaders 39.0 ps and column stages 51.8 ps from the tile flops' mean against 30 |
+| flat timing | signed-off tile (txdfe_tile-8) in all 16 copies, the signed-off top (txdfe_top-6, after three ECO rounds) with its extraction | setup +6.2 ps at SS and +250.4 ps at FF, hold +39.2 ps at SS and +10.4 ps at FF (the FF minimum across a tile boundary); fails on its clock part (next row) |
+| insertion and skew | same | fail: 591.2 ps at SS against 590 (416.6 ps at FF), skew 82.3 ps against 100; top tree 348.8 ps against 330 with 10.3 ps between tiles (within 20); tile trees up to 242.4 ps against 230 with 40.4 ps of skew against 40; port strips 56.2 ps, loaders 48.3 ps and column stages 61.1 ps from the tile flops' mean at SS against 30 (27.6, 33.6 and 31.7 ps at FF) |
 | flat timing | signed-off tile (txdfe_tile-5) in all 16 copies, routed top (top-route-6) with the extracted parasitics of txdfe_top-1 | fail: setup -75.4 ps at SS (radio 1's write data), the reset to tile 15 -10.0 ps; hold -28.5 ps at SS and -25.6 ps at FF (modem inputs into the port-in strip; at FF also -20.0 ps inside `u_cross.answer`), -2.7 ps across a tile boundary at FF; setup at FF +174.3 ps |
 | insertion and skew | same | fail: 578.0 ps and 92.3 ps at SS against 590 and 100 (419.2 and 80.7 ps at FF); tile trees up to 254.7 ps against 230; top tree 326.3 ps with 51.9 ps between tiles against 20; port strips 44.8 ps, loaders 39.4 ps and SRAMs 42.6 ps from the tile flops' mean against 30 |
 | Vt mix and TT leakage | rebuilt tile (txdfe_tile-6); routed top of b707704 (txdfe_top-1) | tile 15.8% SLVT, 79.4% RVT of 39,977 cells, 84.05 uW; top 11.4% SLVT, 62.8% RVT of 20,574 cells, 305.6 uW |
