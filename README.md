@@ -140,9 +140,10 @@ Open (signoff/pending lists each miss with its figure):
 * The top's clock tree as routed: the ECO balances the tile taps on the extraction (flow/scripts/top_tap_balance.tcl).
   They spread over 19.6 ps at SS on eco-route-8's extraction and 20.8 ps on eco-route-9's, against the plan's 20 ps,
   but the slew repeaters in front of the tile clk pins and the tap padding moved the taps later, to 343.6 to
-  366.8 ps at SS (late arrival, ECO session) against 315.4 to 342.3 ps before the ECO. Flat timing on eco-route-9
-  reads the top's tree at 344.3 ps against its 330 ps share, with the taps 19.7 ps apart, and insertion over both
-  levels at 586.6 ps against 590 (skew 77.7 ps against 100).
+  366.8 ps at SS (late arrival, ECO session) against 315.4 to 342.3 ps before the ECO, and the third round padded 11
+  tiles more. Flat timing on the signed-off top reads the top's tree at 348.8 ps against its 330 ps share, with the
+  taps 10.3 ps apart, and insertion over both levels at 591.2 ps against 590 (skew 82.3 ps against 100); the port
+  strips, loaders and column stages lie up to 56.2, 48.3 and 61.1 ps from the tile flops' mean against 30.
 * The tile's own tree at SS: 248.6 ps against its 230 ps share and 40.7 ps of skew against 40 (txdfe_tile-6).
   The tile rebuilt from a clean build folder (tile-route-3) repeats tile-route-2's routing pass for pass, and its
   abstract's slow session reads the tree at 211.5 to 254.3 ps, mean 238.0 ps.
