@@ -211,28 +211,27 @@ endif
 	$(TOP) do-6_report do-gds
 	touch $@
 
-$(TOP_RESULTS)/7_eco_2.done: $(TOP_RESULTS)/7_eco.done
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_4_clock_slew \
+# A later round: eco_round NAME,PREVIOUS,LIST_STEM,SETTINGS. It lists the clock
+# pins over the slew limit at TT, then runs eco.tcl on the previous round's
+# extraction with the previous round's router report, always over the whole die.
+define eco_round
+$$(TOP_RESULTS)/$(1).done: $$(TOP_RESULTS)/$(2).done
+	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=$(3) \
 		CORNERS=typ
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 ECO_ROUTE=whole \
-		ECO_NAME=7_eco_2 ECO_DRC_REPORT=7_eco_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) \
-		TOP_PORT_WINDOW=1
-	$(TOP) do-6_report do-gds
-	touch $@
+	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_ROUTE=whole \
+		ECO_NAME=$(1) ECO_DRC_REPORT=$(2)_drc.rpt $(4)
+	$$(TOP) do-6_report do-gds
+	touch $$@
+endef
+
+$(eval $(call eco_round,7_eco_2,7_eco,7_4_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1))
 
 # The third round bars the HB4xp67 delay cell: the second round's hold repair
 # put one at a flop's output for its scan load, and its 142 ps at SS made the
 # flop's functional path miss setup by 9.7 ps (eco-route-9). On the extraction
 # setup repair mends that path (in eco-route-10 by three Vt swaps on it), and
 # new hold buffers are buffers, not delay cells.
-$(TOP_RESULTS)/7_eco_3.done: $(TOP_RESULTS)/7_eco_2.done
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_7_clock_slew \
-		CORNERS=typ
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_3 ECO_ROUTE=whole \
-		ECO_NAME=7_eco_3 ECO_DRC_REPORT=7_eco_2_drc.rpt ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) \
-		TOP_PORT_WINDOW=1 ECO_DELAY_CELLS=
-	$(TOP) do-6_report do-gds
-	touch $@
+$(eval $(call eco_round,7_eco_3,7_eco_2,7_7_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1 ECO_DELAY_CELLS=))
 
 # Shows the check stage failing on a routed ECO database with one open, one
 # short and one held net rewritten. Each check must count its own fault, and
