@@ -187,7 +187,7 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 # at FF, three DAC registers 0.15 ps outside the window).
 top-final: top-route
 	$(TOP) finish
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_3.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_4.done
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
 # bounded routes the changed nets in eco_route.py with all other wiring held,
@@ -211,11 +211,12 @@ endif
 	$(TOP) do-6_report do-gds
 	touch $@
 
-# A later round: eco_round NAME,PREVIOUS,LIST_STEM,SETTINGS. It lists the clock
-# pins over the slew limit at TT, then runs eco.tcl on the previous round's
-# extraction with the previous round's router report, always over the whole die.
+# A later round: eco_round NAME,PREVIOUS,LIST_STEM,SETTINGS,SCRIPTS. It lists
+# the clock pins over the slew limit at TT, then runs eco.tcl on the previous
+# round's extraction with the previous round's router report, always over the
+# whole die. SCRIPTS are those that only this round reads.
 define eco_round
-$$(TOP_RESULTS)/$(1).done: $$(TOP_RESULTS)/$(2).done
+$$(TOP_RESULTS)/$(1).done: $$(TOP_RESULTS)/$(2).done $(5)
 	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=$(3) \
 		CORNERS=typ
 	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_ROUTE=whole \
@@ -232,6 +233,12 @@ $(eval $(call eco_round,7_eco_2,7_eco,7_4_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_
 # setup repair mends that path (in eco-route-10 by three Vt swaps on it), and
 # new hold buffers are buffers, not delay cells.
 $(eval $(call eco_round,7_eco_3,7_eco_2,7_7_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1 ECO_DELAY_CELLS=))
+
+# The fourth round takes out the tap padding that the later rounds' slew
+# repeaters made needless (top_tap_trim.tcl): on eco-route-10 the latest tap
+# put the insertion over both levels at 591.2 ps against 590. Hold is then
+# repaired as in the third round.
+$(eval $(call eco_round,7_eco_4,7_eco_3,7_10_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1 ECO_DELAY_CELLS= TOP_TAP_BALANCE=0 TOP_TAP_TRIM=1,flow/scripts/top_tap_trim.tcl))
 
 # Shows the check stage failing on a routed ECO database with one open, one
 # short and one held net rewritten. Each check must count its own fault, and

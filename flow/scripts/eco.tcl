@@ -71,6 +71,9 @@ if {[env_var_equals TOP_CLOCK_SLEW 1]} {
 if {[env_var_equals TOP_PORT_WINDOW 1]} {
     source [file join [file dirname [info script]] top_port_window.tcl]
 }
+if {[env_var_equals TOP_TAP_TRIM 1]} {
+    source [file join [file dirname [info script]] top_tap_trim.tcl]
+}
 if {[env_var_equals TOP_TAP_BALANCE 1]} {
     source [file join [file dirname [info script]] top_tap_balance.tcl]
 }
@@ -105,6 +108,16 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+# The nets that lost a tap's delay buffer keep no cell that changed.
+if {[info exists tap_trim_nets]} {
+    foreach name $tap_trim_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name after the tap trim"
+        }
+        dict set touched $name $net
     }
 }
 # A signal net that the detailed router left in a violation is routed again
