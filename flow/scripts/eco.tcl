@@ -48,7 +48,10 @@ set before [eco_state]
 # The incremental global route starts before any edit, so that it routes the
 # nets that the edits create. The bounded route makes its own global route of
 # the changed nets and needs none here. Fill comes out first, so that the
-# legaliser finds room for new cells.
+# legaliser finds room for new cells. Congestion is allowed in the updates that
+# repair makes: the fourth round's tap trim moved tile clock pins onto H-tree
+# nets, and the update in the first hold iteration then stopped the session
+# with GRT-0232 (eco-route-11). The detailed router is the judge of overflow.
 set bounded_route [env_var_equals ECO_ROUTE bounded]
 remove_fillers
 if {!$bounded_route} {
@@ -57,7 +60,7 @@ if {!$bounded_route} {
     } else {
         source $::env(PLATFORM_DIR)/fastroute.tcl
     }
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
 }
 
 # CLOCK-PIN SLEW AND TILE TAPS
