@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 
 .PHONY: all tile top ci-flow clean-flow
 
-# Both levels to GDS, and the hand-off views of each.
+# Both levels to GDS, closed and recovered, and the hand-off views of each.
 all: views
 
 # Picture of a placed database: layout_picture ODB PNG
@@ -266,32 +266,6 @@ top: top-place-check
 	$(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
 
 # ============================================================================
-# HAND-OFF VIEWS
-# ============================================================================
-
-VIEWS := $(BUILD)/views
-TOP_LIBS := $(foreach corner,slow typ fast,$(TOP_RESULTS)/txdfe_top_$(corner).lib)
-
-$(TOP_RESULTS)/txdfe_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/scripts/abstract.tcl
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* \
-		ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$*
-
-.PHONY: views
-views: tile-abstract top-final
-	$(MAKE) --no-print-directory $(TOP_LIBS)
-	for level in txdfe_tile txdfe_top; do \
-		results=$(BUILD)/$$level/results/asap7/$$level/$(VARIANT); \
-		mkdir -p $(VIEWS)/$$level; \
-		cp $$results/6_final.gds $(VIEWS)/$$level/$$level.gds; \
-		cp $$results/$$level.lef $(VIEWS)/$$level/; \
-		for corner in slow typ fast; do cp $$results/$${level}_$$corner.lib $(VIEWS)/$$level/; done; \
-		cp $$results/6_final.v $(VIEWS)/$$level/$$level.v; \
-		cp $$results/6_final.spef $(VIEWS)/$$level/$$level.spef; \
-		cp $$results/6_final.sdc $(VIEWS)/$$level/$$level.sdc; \
-	done
-	ls -l $(VIEWS)/*
-
-# ============================================================================
 # CI
 # ============================================================================
 
@@ -331,4 +305,4 @@ early-top: top-synth
 clean-flow:
 	rm -rf $(BUILD)/txdfe_tile $(BUILD)/txdfe_top
 
-include mk/verify.mk mk/sizing.mk mk/signoff.mk mk/scan_checks.mk mk/sta_checks.mk mk/leakage.mk
+include mk/verify.mk mk/sizing.mk mk/signoff.mk mk/scan_checks.mk mk/sta_checks.mk mk/leakage.mk mk/views.mk

@@ -486,14 +486,16 @@ straps in the channels and over the tiles, and an M8 and M9 mesh fed at bump poi
 drop is shared out as 1.0% in the tile and 2.0% in the top, because the two drops add. Each SRAM counts 5 mW, and each
 tile counts the power of its own run on the sustained workload, so the top's analysis carries the whole block's current.
 
-The bumps sit on a 50 um grid centred on the die, in five rows (y = 16.1, 66.1, 116.1, 166.1 and 216.1 um) and 19
-columns (x = 18.4 + 50k um, k = 0 to 18). VDD takes the sites whose row and column numbers add up to an even number and
-VSS the others, so each rail has a bump every 70.7 um on the diagonals and no point of the die lies more than 50 um from
-one. The top's IR analysis feeds each rail at its bump sites, on the M9 straps under each bump's 16 um pad, rather than
-over every strap. The M9 straps therefore come in pairs 4 um either side of each bump column and halfway between
-columns (a VSS strap at x - 4 um and a VDD strap at x + 4 um), so every pad covers a strap of its own rail. A second set
-of pairs lies 10.5 and 14.5 um from the columns, clear of the pads, so each rail has an M9 strap every 12.5 um on
-average while the feed points stay under the pads. M8 carries a pair every 5.4 um. Over the tiles the top's M6 straps
+The bumps sit on a 50 um grid centred on the die, in five rows and 19 columns. On the 933.3 x 230.0 um die that is
+y = 15.0 + 50j um (j = 0 to 4) and x = 16.7 + 50k um (k = 0 to 18). VDD takes the sites whose row and column numbers
+add up to an even number and VSS the others, so each rail has a bump every 70.7 um on the diagonals and no point of the
+die lies more than 50 um from one. The top's IR analysis feeds each rail at its bump sites, on the M9 straps under each
+bump's 16 um pad, rather than over every strap. The M9 straps come in pairs at a pitch of 25 um, so that every pad
+covers a strap of its own rail. Their offsets were set for the earlier 936.8 um die, with the pairs 4 um either side of
+each bump column, and were not moved when the die shrank. On the present die each column has its VSS strap 2.3 um west
+and its VDD strap 5.7 um east of the bump centre, both under the pad. Each VDD pad also overlaps a second VDD strap,
+8.8 um west of its centre, by 0.03 um at its edge, and the feed-point generator counts that strap as a feed too. A second
+set of pairs lies between the columns, so each rail has an M9 strap every 12.5 um on average. M8 carries a pair every 5.4 um. Over the tiles the top's M6 straps
 run at half their pitch, 2.7 um, onto the tiles' M5 pins, and each SRAM has M5 to M7 straps of its own at twice the
 top's density. The feed points are generated from the floorplan database.
 

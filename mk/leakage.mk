@@ -2,47 +2,59 @@
 # LEAKAGE RECOVERY AND VT MIX
 # ============================================================================
 
-# The recovery starts from a closed tile: the routed database in LEAK_SOURCE
-# and sign-off's parasitics of it in LEAK_PARASITICS (the parasitics folder of
-# the tile's full run). Its result is a flow variant of its own, whose final
-# report and GDS the flow writes as after an ECO, and whose views serve the top.
+# The recovery starts from a closed level: its routed database in LEAK_SOURCE and
+# the extraction of it in LEAK_PARASITICS, one SPEF a corner. The kit has one set
+# of RC rules, and the flow's SPEF equals sign-off's apart from its header, so by
+# default each corner's file links to the flow's own extraction. The result is a
+# flow variant of its own, whose final report and GDS the flow writes as after an
+# ECO, and whose views serve the top and the hand-off.
 LEAK_VARIANT ?= leak
 LEAK_SOURCE ?= $(TILE_RESULTS)
-LEAK_PARASITICS ?= $(CURDIR)/build/signoff/txdfe_tile/parasitics
 LEAK_RESULTS := $(TILE_WORK)/results/asap7/txdfe_tile/$(LEAK_VARIANT)
+LEAK_PARASITICS ?= $(LEAK_RESULTS)/parasitics
 LEAK_TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(TILE_WORK) \
 	FLOW_VARIANT=$(LEAK_VARIANT) TILE_FLOORPLAN_MK=$(TILE_FLOORPLAN_MK)
+LEAK_VIEWS := $(foreach corner,slow typ fast,$(LEAK_RESULTS)/txdfe_tile_$(corner).lib)
 
-.PHONY: tile-leakage vt-report sta-fails-vt-report
+# leak_spef SOURCE FOLDER: each corner's name for the one extraction.
+leak_spef = mkdir -p $(2) && for corner in SS TT FF; do ln -sfn $(1)/6_final.spef $(2)/$$corner.spef; done
 
-tile-leakage:
-	@test -f $(LEAK_SOURCE)/6_final.odb || { echo "tile-leakage: no closed database in $(LEAK_SOURCE)"; exit 1; }
-	@test -f $(LEAK_PARASITICS)/SS.spef || { echo "tile-leakage: no sign-off parasitics in $(LEAK_PARASITICS)"; exit 1; }
+.PHONY: tile-leakage top-leakage vt-report sta-fails-vt-report
+
+$(LEAK_RESULTS)/7_leakage.done: $(LEAK_SOURCE)/6_final.odb flow/scripts/leakage_recovery.tcl
+	$(if $(filter $(LEAK_RESULTS)/parasitics,$(LEAK_PARASITICS)),$(call leak_spef,$(LEAK_SOURCE),$(LEAK_PARASITICS)))
+	@test -f $(LEAK_PARASITICS)/SS.spef || { echo "tile-leakage: no parasitics in $(LEAK_PARASITICS)"; exit 1; }
 	$(LEAK_TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/leakage_recovery.tcl RUN_LOG_NAME_STEM=7_leakage \
 		LEAK_SOURCE=$(LEAK_SOURCE) LEAK_PARASITICS=$(LEAK_PARASITICS)
 	$(LEAK_TILE) do-6_report do-gds
 	cp $(LEAK_SOURCE)/1_2_yosys.v $(LEAK_RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory VARIANT=$(LEAK_VARIANT) \
-		$(foreach corner,slow typ fast,$(LEAK_RESULTS)/txdfe_tile_$(corner).lib)
+	touch $@
+
+tile-leakage: tile-final
+	$(MAKE) --no-print-directory $(LEAK_RESULTS)/7_leakage.done
+	$(MAKE) --no-print-directory VARIANT=$(LEAK_VARIANT) $(LEAK_VIEWS)
 
 # The top in the same way, on the recovered tile's views, once the top is closed.
 TOP_LEAK_VARIANT ?= $(LEAK_VARIANT)
 TOP_LEAK_SOURCE ?= $(TOP_RESULTS)
-TOP_LEAK_PARASITICS ?= $(CURDIR)/build/signoff/txdfe_top/parasitics
 TOP_LEAK_RESULTS := $(TOP_WORK)/results/asap7/txdfe_top/$(TOP_LEAK_VARIANT)
+TOP_LEAK_PARASITICS ?= $(TOP_LEAK_RESULTS)/parasitics
 LEAK_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_top/config.mk WORK_HOME=$(TOP_WORK) \
 	FLOW_VARIANT=$(TOP_LEAK_VARIANT) TOP_FLOORPLAN_MK=$(TOP_FLOORPLAN_MK) TILE_RESULTS=$(LEAK_RESULTS)
 
-.PHONY: top-leakage
-
-top-leakage:
-	@test -f $(TOP_LEAK_SOURCE)/6_final.odb || { echo "top-leakage: no closed database in $(TOP_LEAK_SOURCE)"; exit 1; }
-	@test -f $(TOP_LEAK_PARASITICS)/SS.spef || { echo "top-leakage: no sign-off parasitics in $(TOP_LEAK_PARASITICS)"; exit 1; }
+$(TOP_LEAK_RESULTS)/7_leakage.done: $(TOP_LEAK_SOURCE)/6_final.odb $(LEAK_RESULTS)/7_leakage.done \
+		flow/scripts/leakage_recovery.tcl
+	$(if $(filter $(TOP_LEAK_RESULTS)/parasitics,$(TOP_LEAK_PARASITICS)),$(call leak_spef,$(TOP_LEAK_SOURCE),$(TOP_LEAK_PARASITICS)))
+	@test -f $(TOP_LEAK_PARASITICS)/SS.spef || { echo "top-leakage: no parasitics in $(TOP_LEAK_PARASITICS)"; exit 1; }
 	@test -f $(LEAK_RESULTS)/txdfe_tile_typ.lib || { echo "top-leakage: no recovered tile in $(LEAK_RESULTS)"; exit 1; }
 	$(LEAK_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/leakage_recovery.tcl RUN_LOG_NAME_STEM=7_leakage \
 		LEAK_SOURCE=$(TOP_LEAK_SOURCE) LEAK_PARASITICS=$(TOP_LEAK_PARASITICS)
 	$(LEAK_TOP) do-6_report do-gds
 	cp $(TOP_LEAK_SOURCE)/1_2_yosys.v $(TOP_LEAK_RESULTS)/1_2_yosys.v
+	touch $@
+
+top-leakage: top-final tile-leakage
+	$(MAKE) --no-print-directory $(TOP_LEAK_RESULTS)/7_leakage.done
 
 # VT REPORT
 # Each level before and after its recovery, at TT, and the whole block as 16

@@ -20,11 +20,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offs
 # the bumps. M8 pairs stand 1.0 um apart, its spacing for wide metal.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 
-# M9 pairs sit 4 um either side of each bump column (x = 18.4 + 50k) and halfway
-# between, so every pad covers a strap of its own rail. The second set lies 10.5
-# and 14.5 um from the columns, clear of the 16 um pads, so the feed points stay
-# where they are. Its first pair lands over SRAM 0, whose nearest VSS bumps are
-# 50 um away.
+# M9 pairs sit at each bump column and halfway between, so every pad covers a
+# strap of its own rail. The offsets were set for a 936.8 um die (pairs 4 um
+# either side of x = 18.4 + 50k). On the 933.3 um die the bumps are centred at
+# x = 16.7 + 50k, so the pairs lie 2.3 um west (VSS) and 5.7 um east (VDD) of
+# each column, still under the 16 um pads. The second set lies between. Its
+# first pair lands over SRAM 0, whose nearest VSS bumps are 50 um away.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 13.32
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 25.0 -offset 2.82
 
