@@ -30,9 +30,13 @@ view_copy = mkdir -p $(VIEWS)/$(1) && \
 	for corner in SS TT FF; do cp $(2)/6_final.spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; done && \
 	for mode in $(VIEW_MODES); do cp $(2)/$(1)_$$mode.sdc $(VIEWS)/$(1)/ || exit 1; done
 
-.PHONY: views
+# views-collect writes the views of recovered databases that already exist.
+.PHONY: views views-collect
 views: top-leakage
-	$(MAKE) --no-print-directory VARIANT=$(TOP_LEAK_VARIANT) $(TOP_LEAK_VIEWS)
+	$(MAKE) --no-print-directory views-collect
+
+views-collect:
+	$(MAKE) --no-print-directory VARIANT=$(TOP_LEAK_VARIANT) TILE_RESULTS=$(LEAK_RESULTS) $(TOP_LEAK_VIEWS)
 	$(MAKE) --no-print-directory $(VIEW_SDC)
 	-$(MAKE) --no-print-directory vt-report
 	rm -rf $(VIEWS)
