@@ -8,31 +8,45 @@ adds the port register strips, the APB slave, the NCO registers and two coeffici
 256x64 SRAM. The chip connects only to ``txdfe_top``. The tile's views are delivered as well, because the top's GDS
 and netlist refer to it.
 
-The block is not signed off. The tile passes sign-off, the top is routed clean but fails its sign-off run, and the
-misses that a chip team will see are listed under What is open. Every figure below names the run that made it, as
-named in the table of runs (runs/runs.csv). Where we read a figure from a database or a report ourselves, the run is
-the one whose database we read. The formats, the latency and the behaviour at the ports are those of the
-implementation plan and the interface specification, and are not repeated here.
+Both levels say SIGNOFF PASS, each on its own database. The tile is signed off as txdfe_tile-8 on the database of
+tile-route-4, and the top as txdfe_top-6 on eco-route-10, the third round of the top's ECO on top-route-12, with that
+tile in all 16 places. Both levels are recovered to their Vt mix and signed off as recovered (txdfe_tile_leakage-3 and
+txdfe_top_leakage-1), and the hand-off views are built from the recovered databases. What a chip team will still see as
+open is listed under What is open. Every figure below names the run that made it, as named in the table of runs
+(runs/runs.csv). Where we read a figure from a database or a report ourselves, the run is the one whose database we
+read. The formats, the latency and the behaviour at the ports are those of the implementation plan and the interface
+specification, and are not repeated here.
 
 Outline and placement
 ---------------------
 
-The top is 936.8 x 232.2 um. Its tiles are 99.09 um squares, all in R0, at x = 41.5 + 109.3 c um for column c (0 to
-7), with the south row at y = 11.2 um and the north row at y = 122.3 um. Column c holds chain 2c in the north row and
-chain 2c + 1 in the south row. Radio 0 owns columns 0 to 3 and radio 1 columns 4 to 7. SRAM 0 sits flush with the west
-edge (x = 1.1 to 17.8 um, y = 95.3 to 137.3 um, mirrored), SRAM 1 flush with the east edge at the same height. These
-positions were read from the database of 2026-12-21-top-route-6.
+The top is 933.3 x 230.0 um. Its tiles are 98.55 um squares, all in R0, at x = 41.5 + 108.9c um for column c (0 to
+7), with the south row at y = 11.2 um and the north row at y = 121.4 um. This leaves channels of 10.3 um between the
+columns and 11.6 um between the rows. Column c holds chain 2c in the north row and chain 2c + 1 in the south row.
+Radio 0 owns columns 0 to 3 and radio 1 columns 4 to 7. SRAM 0 sits flush with the west edge of the core (x = 1.1 to
+17.8 um, y = 94.6 to 136.6 um, mirrored), and SRAM 1 flush with the east edge (x = 915.5 to 932.3 um) at the same
+height.
 
-The top routes signals on M2 to M7, and M8 and M9 carry its power mesh. Its abstract blocks M1 to M9 over the whole
-outline, so the chip routes around the block, not over it. The kit's SRAM has no layout, so the top's GDS holds each
-SRAM as an empty cell, and sign-off's DRC and LVS take it as its LEF pins.
+The APB slave, the NCO registers, the clock-domain crossing and loader 0 with its SRAM wrapper lie in the west end
+beside SRAM 0. Each column's register stage sits in the middle channel at the west edge of its column. Loader 1 and
+most of the logic of radio 1's SRAM wrapper lie near the centre of the die, in the middle channel and the channel
+between columns 3 and 4, while SRAM 1 itself stays at the east end. Not every port register is in its edge strip. The
+modem registers of the north row's chains are in the north strip, but 186 of the 200 registers of the south row's
+chains lie in the middle channel, and so do 521 of the 672 DAC registers of the north row's lanes. The wires from
+those pins cross a tile row before they reach their register. The positions in this section were read from the
+database of eco-route-10.
+
+The top routes signals on M2 to M7, with no signal wire on M1, M8 or M9 (txdfe_top-6). M8 and M9 carry its power mesh,
+and with the M1 and M2 rails its layout occupies every layer from M1 to M9. The abstract is written with every
+occupied layer blocked, so the chip routes around the block, not over it. The kit's SRAM has no layout, so the top's
+GDS holds each SRAM as an empty cell, and sign-off's DRC and LVS take it as its LEF pins (txdfe_top-6).
 
 Ports
 -----
 
-Every top port is registered at the top, and every output comes straight from a flop. Pins are 0.024 x 0.240 um
-rectangles at the die edge, on M5 along the north and south edges and on M4 along the west and east edges. The table
-gives the places read from the database of 2026-12-21-top-route-6.
+Every top port is registered at the top, and every output comes straight from a flop. Pins are rectangles 0.024 um
+wide that reach 0.24 um into the die from its edge, on M5 along the north and south edges and on M4 along the west
+and east edges. The table gives the pin centres read from the database of eco-route-10.
 
 .. list-table::
    :header-rows: 1
@@ -46,49 +60,50 @@ gives the places read from the database of 2026-12-21-top-route-6.
      - ``mdm_sample[399:0]``, chain c at [25c+24:25c]
      - ``clk``
      - north, M5
-     - x = 42.5 to 904.6 um. Chain c spans the west (c even) or east (c odd) half of column c/2 (rounded down),
-       lowest bit to the west, so a chain takes 47.5 um at a pitch of 1.98 um.
+     - x = 42.5 to 901.1 um. Chain c spans the west (c even) or east (c odd) half of column c/2 (rounded down),
+       lowest bit to the west, so a chain takes 47.2 to 47.3 um at a pitch of about 1.97 um.
    * - modem packet control
      - ``mdm_pkt_start[1:0]``, ``mdm_punct_idx[13:0]``, radio r at [7r+6:7r]
      - ``clk``
      - north, M5
-     - radio 0 above the west end (x = 5.1 to 37.5 um), radio 1 above the east end (x = 909.6 to 931.7 um), the
+     - radio 0 above the west end (x = 5.1 to 37.5 um), radio 1 above the east end (x = 906.1 to 928.2 um), the
        packet start east of the index bits
    * - DAC samples
      - ``dac_sample[1343:0]``, lane l at [84l+83:84l]
      - ``clk``
      - south, M5
-     - x = 42.5 to 904.6 um, lane l under the same half column as chain l, lowest bit to the west, pitch 0.57 um
+     - x = 42.5 to 901.1 um, lane l under the same half column as chain l, lowest bit to the west, pitch 0.53 to
+       0.58 um
    * - compute clock
      - ``clk``
      - 
      - south, M5
-     - x = 473.5 um, in the channel between columns 3 and 4 (5.1 um east of the centre of the edge)
+     - x = 471.8 um, in the channel between columns 3 and 4 (5.1 um east of the centre of the edge)
    * - APB requests
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``, ``apb_pwdata[31:0]``
      - ``pclk``
      - west, M4
-     - y = 141.3 to 229.1 um, above SRAM 0
+     - y = 140.6 to 227.0 um, above SRAM 0
    * - APB responses
      - ``apb_prdata[31:0]``, ``apb_pslverr``, ``apb_pready``
      - ``pclk``
      - west, M4
-     - y = 3.1 to 83.9 um, below SRAM 0
+     - y = 3.1 to 83.3 um, below SRAM 0
    * - APB clock and resets
      - ``rst_n``, ``presetn``, ``pclk``
      - 
      - west, M4
-     - y = 86.4, 88.8 and 91.3 um
+     - y = 85.7, 88.1 and 90.5 um
    * - test inputs
      - ``scan_in[17:0]``, ``scan_en``
      - ``clk``, ``pclk``
      - east, M4
-     - y = 141.3 to 229.1 um, above SRAM 1, ``scan_en`` at the north end
+     - y = 140.6 to 227.0 um, above SRAM 1, ``scan_en`` at the north end
    * - test outputs and mode
      - ``scan_mode``, ``scan_out[17:0]``
      - ``clk``, ``pclk``
      - east, M4
-     - y = 3.1 to 91.3 um, below SRAM 1, ``scan_mode`` at the south end
+     - y = 3.1 to 90.5 um, below SRAM 1, ``scan_mode`` at the south end
    * - supplies
      - ``VDD``, ``VSS``
      - 
@@ -103,31 +118,33 @@ not connect, follow the same data flow. They are given for the tile's own views.
 
    * - tile ports
      - edge, layer
-     - place along the edge (tile of 99.09 um)
+     - place along the edge (tile of 98.55 um)
    * - ``sample_in[24:0]``
      - north, M5
-     - x = 19.8 to 79.3 um, strobe to the east
+     - x = 19.7 to 78.8 um, strobe to the east
    * - ``lane_out[83:0]``
      - south, M5
-     - x = 6.0 to 93.1 um, oldest sample to the west
+     - x = 5.9 to 92.7 um, oldest sample to the west
    * - ``clk``
      - west, M4
-     - y = 49.5 um, the middle of the edge
-   * - ``rst_n``, ``cfg_valid``, ``cfg_swap``, ``cfg_swap_nco``, ``cfg_addr``, upper half of ``cfg_data``
+     - y = 49.3 um, the middle of the edge
+   * - ``rst_n``, ``cfg_valid``, ``cfg_swap``, ``cfg_swap_nco``, ``cfg_addr``, ``cfg_data[47:32]``
      - west, M4
-     - y = 53.5 to 93.1 um
-   * - lower half of ``cfg_data``, ``chain_index[2:0]``, ``stream_error``
+     - y = 53.2 to 92.7 um, ``rst_n`` at the north end
+   * - ``cfg_data[31:0]``, ``chain_index[2:0]``, ``stream_error``
      - west, M4
-     - y = 6.0 to 45.6 um
+     - y = 5.9 to 45.3 um, ``stream_error`` at the south end
    * - ``scan_in[1:0]``, ``scan_out[1:0]``, ``scan_en``
      - east, M4
-     - chain 0 in the north half, chain 1 in the south half, ``scan_en`` in the middle
+     - chain 0 in the north half (y = 69.0 and 78.8 um), chain 1 in the south half (y = 29.6 and 19.7 um),
+       ``scan_en`` in the middle (y = 49.3 um)
    * - ``VDD``, ``VSS``
      - M5 straps
-     - 18 of each, 0.12 um wide, 5.4 um apart per rail
+     - 18 of each, 0.12 um wide, 5.4 um apart per rail, VSS at x = 2.58 + 5.4k um and each VDD strap 0.19 um east of
+       a VSS strap
 
-The width of ``cfg_data`` is given under Figures that follow the RTL. These places come from the tile's database of
-2026-12-21-tile-rebuild.
+The width of ``cfg_data`` is given under Figures that follow the RTL. These places were read from the tile's database
+of tile-route-4.
 
 Clocks
 ------
@@ -154,35 +171,39 @@ delay is bounded to one period of the faster clock.
 
 Our tree takes the clock from the ``clk`` pin to every flop of both levels. The modem's and the DAC interface's trees
 must be built to the same insertion delay as ours at the port registers, because the port budgets below count from
-that point. Sign-off measures it as the mean clock arrival at the registers on port paths:
+that point. Sign-off takes the mean clock arrival over the top's own registers of each clock, midway between early and
+late, and times every port budget on that clock from the register nearest that mean. The port registers lie around
+the same mean:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk``, mean at the port registers
-     - ``pclk``, mean at the port registers
+     - ``clk``, mean over the top's registers
+     - ``clk``, the 1,760 port registers, earliest to latest
+     - run
    * - SS
-     - 522.5 ps
-     - 275.7 ps
-   * - TT
-     - 419.7 ps
-     - 209.3 ps
+     - 540.2 ps
+     - 513.8 to 578.4 ps (mean 539.0 ps)
+     - flat-timing-txdfe_top-6
    * - FF
-     - 365.3 ps
-     - 173.1 ps
+     - 385.6 ps
+     - 368.4 to 412.8 ps (mean 387.4 ps)
+     - flat-timing-txdfe_top-6
 
-These are the figures of 2026-12-21-signoff-txdfe_top-1, counted from our clock pins. The modem's launching
-registers and the DAC interface's capturing registers should be clocked as late after the common clock source as our
-port registers are, that is the ``clk`` figure of each corner plus the delay from the source to our ``clk`` pin. The
-APB master's registers take the ``pclk`` figure in the same way. Note that our two strips are not clocked alike.
-Sign-off takes one register near the mean as the reference of the budgets, at FF a DAC strip register at 341.8 ps,
-while a modem strip register is clocked at 401.6 ps. At SS two modem registers lie 50.7 ps from the mean against the
-46.9 ps (5% of the period) that sign-off allows. Both are open.
+Sign-off of the same database reads the ``clk`` mean at 540.2, 438.4 and 385.6 ps and the ``pclk`` mean at 220.8,
+165.5 and 135.7 ps at SS, TT and FF (txdfe_top-6).
 
-Over both levels the insertion from the ``clk`` pin to any flop is 578.0 ps at most at SS and 419.2 ps at FF, with a
-skew of 92.3 ps and 80.7 ps, against the specification's 590 ps and 100 ps (own flat timing on 2026-12-21-top-route-6,
-with the extracted parasitics of 2026-12-21-signoff-txdfe_top-1).
+These figures are counted from our clock pins. The modem's launching registers and the DAC interface's capturing
+registers should be clocked as late after the common clock source as our reference register is, that is the ``clk``
+figure of each corner plus the delay from the source to our ``clk`` pin. The APB master's registers take the ``pclk``
+figure in the same way. Sign-off allows each port register to lie at most 5% of its clock's period from the mean
+(46.9 ps on ``clk``, 200 ps on ``pclk``). The farthest ``clk`` port register lies 38.2 ps from it at SS, 30.3 ps at TT
+and 27.1 ps at FF, and the farthest ``pclk`` port register 21.9 ps at SS (txdfe_top-6).
+
+Over both levels the insertion from the ``clk`` pin to any flop is 591.2 ps at most at SS and 416.6 ps at FF, with a
+skew of 82.3 ps and 62.7 ps, against the specification's 590 ps and 100 ps (flat-timing-txdfe_top-6). The insertion
+at SS is 1.2 ps over its limit.
 
 Port budgets
 ------------
@@ -229,18 +250,47 @@ left of the period after the outside and the 28 ps of setup uncertainty.
      -
 
 A minimum of 0 means that the modem may change its outputs right at its clock edge and that the DAC interface may
-ask for no hold time after its own. In the top's sign-off run (2026-12-21-signoff-txdfe_top-1) every port meets setup,
-the modem inputs by +149.2 ps and the DAC outputs by +67.5 ps at SS, and the DAC outputs meet hold by +36.9 ps at FF.
-Hold at the modem inputs misses by up to 38.0 ps at SS and 36.6 ps at FF on 63 and 136 port registers, so a chip team
-should not yet rely on the minimum of 0 there.
+ask for no hold time after its own. In the top's sign-off run (txdfe_top-6) every port meets setup and hold in both
+modes at SS, TT and FF. The least slack of each group, read from the timing tables of that run, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, at SS
+     - hold, at FF (the worst corner)
+   * - ``mdm_*``
+     - +100.8 ps (``mdm_punct_idx[13]``)
+     - +6.3 ps (``mdm_sample[130]``)
+   * - ``dac_*``
+     - +107.2 ps
+     - +47.5 ps
+   * - ``apb_*`` inputs
+     - +1,797.2 ps
+     - +31.5 ps
+   * - ``apb_*`` outputs
+     - +1,923.9 ps
+     - +67.3 ps
+   * - ``scan_in``
+     - +2,080.2 ps in shift
+     - +16.1 ps
+   * - ``scan_out``
+     - +1,928.2 ps in shift
+     - +104.9 ps
+   * - ``rst_n``, ``presetn``
+     - +845.1 ps and +854.4 ps against the 937.5 ps bound
+     - not timed
+
+The hold margin at the modem inputs is the least in the block.
 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain: the tiles, the loaders and the status bits. ``presetn`` resets the ``pclk``
-registers. Either may change at any time against either clock, and both reach the logic through two-flop synchronizers,
-because ASAP7 scan flops have no asynchronous reset and every flop is reset synchronously. ``rst_n`` therefore acts only
-while ``clk`` runs. Each reset must stay low long enough for the synchronizers of both domains to see it:
+``rst_n`` resets the ``clk`` domain: the tiles, the loaders, the status bits and the ``clk`` end of the crossing.
+``presetn`` resets the ``pclk`` registers. Either may change at any time against either clock, and both reach the
+logic through two-flop synchronizers, because ASAP7 scan flops have no asynchronous reset and every flop is reset
+synchronously. ``rst_n`` therefore acts only while ``clk`` runs. Each reset must stay low long enough for the
+synchronizers of both domains to see it:
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +308,11 @@ both clocks running, for at least 16 ``clk`` cycles and 3 ``pclk`` cycles, and r
 number of cycles after the release at which the ports take their first transfer is given under Figures that follow the
 RTL. The SRAMs and the staged NCO words are never reset, so software writes them after power-up and before the first
 packet.
+
+The four-state reset check on the database of eco-route-10, with the tile of tile-route-4 in every copy, held
+``rst_n`` low for 40 ``clk`` cycles and ``presetn`` for 10 ``pclk`` cycles. It found the DAC lanes zero from the cycle
+given under Figures that follow the RTL, and the APB outputs known from the third ``pclk`` cycle after ``presetn``
+fell, with no DAC or APB output unknown after that.
 
 In test mode (``scan_mode`` at 1) the reset synchronizers are bypassed and the pins drive the resets directly.
 
@@ -291,8 +346,8 @@ Scan
 ----
 
 Every flop is a scan flop (``SDFH``) and every clock gate takes ``scan_en`` on its test enable. The top has 18
-chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chain t (0 to 15) runs through the top's own ``clk`` flops near
-tile t and then through tile t's two chains, first the tile's chain 0 (2,105 flops) and then its chain 1 (2,104
+chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chain t (0 to 15) runs through a group of the top's own ``clk``
+flops and then through tile t's two chains, first the tile's chain 0 (2,106 flops) and then its chain 1 (2,105
 flops). Chain 16 holds the rest of the top's ``clk`` flops and chain 17 all the ``pclk`` flops. No chain mixes the two
 clocks.
 
@@ -310,88 +365,88 @@ and is given in the table. A tester must compare each chain against its own pola
      - inverts
    * - 0
      - ``clk``
-     - 269
-     - 4,478
-     - no
+     - 230
+     - 4,441
+     - yes
    * - 1
      - ``clk``
-     - 314
-     - 4,523
-     - yes
+     - 275
+     - 4,486
+     - no
    * - 2
      - ``clk``
-     - 80
-     - 4,289
+     - 100
+     - 4,311
      - yes
    * - 3
      - ``clk``
-     - 171
-     - 4,380
-     - no
+     - 182
+     - 4,393
+     - yes
    * - 4
      - ``clk``
-     - 134
-     - 4,343
-     - yes
+     - 89
+     - 4,300
+     - no
    * - 5
      - ``clk``
-     - 229
-     - 4,438
+     - 197
+     - 4,408
      - no
    * - 6
      - ``clk``
-     - 169
-     - 4,378
+     - 171
+     - 4,382
      - no
    * - 7
      - ``clk``
-     - 380
-     - 4,589
+     - 202
+     - 4,413
      - yes
    * - 8
      - ``clk``
-     - 137
-     - 4,346
+     - 269
+     - 4,480
      - no
    * - 9
      - ``clk``
-     - 129
-     - 4,338
+     - 303
+     - 4,514
      - no
    * - 10
      - ``clk``
-     - 123
-     - 4,332
-     - no
+     - 140
+     - 4,351
+     - yes
    * - 11
      - ``clk``
-     - 141
-     - 4,350
+     - 167
+     - 4,378
      - no
    * - 12
      - ``clk``
-     - 86
-     - 4,295
-     - yes
+     - 129
+     - 4,340
+     - no
    * - 13
      - ``clk``
-     - 133
-     - 4,342
-     - no
+     - 168
+     - 4,379
+     - yes
    * - 14
      - ``clk``
-     - 100
-     - 4,309
-     - yes
+     - 135
+     - 4,346
+     - no
    * - 15
      - ``clk``
-     - 123
-     - 4,332
-     - no
+     - 116
+     - 4,327
+     - yes
    * - 16
      - ``clk``
-     - 320
-     - 320
+     - 516
+     - 516
      - no
    * - 17
      - ``pclk``
@@ -399,14 +454,14 @@ and is given in the table. A tester must compare each chain against its own pola
      - 943
      - yes
 
-The chains hold 71,325 flops in all. Lengths and polarities come from the scan shift check on the database of
-2026-12-21-top-route-6, which shifted random data through all 18 chains for 9,242 cycles with no error. Within a tile,
-chain 0 inverts and chain 1 does not (read from the tile's netlist of 2026-12-21-tile-rebuild). The chains are
-stitched by location after placement, so a new placement gives new lengths and polarities, and the scan shift check of
-that build must be read again.
+The chains hold 71,708 flops in all, 4,332 of the top's own and 4,211 in each tile. Lengths and polarities come from
+the scan shift check on the database of eco-route-10, with the tile of tile-route-4 in every copy, which shifted random
+data through all 18 chains for 9,092 cycles with no error. Within a tile, chain 0 does not invert and chain 1 does
+(the same check on the tile's database of tile-route-4). The chains are stitched by location after placement, so a new
+placement gives new lengths and polarities, and the scan shift check of that build must be read again.
 
 To shift, the tester sets ``scan_mode`` and ``scan_en`` to 1, holds ``rst_n`` and ``presetn`` high, and runs ``clk``
-and ``pclk`` at the shift period of 5 ns (200 MHz). The longest chain needs 4,589 shift cycles, about 23 us. For
+and ``pclk`` at the shift period of 5 ns (200 MHz). The longest chain needs 4,514 shift cycles, about 23 us. For
 capture ``scan_en`` goes to 0 with ``scan_mode`` kept at 1. Note that no timing mode covers the capture cycle. The func
 mode times ``scan_en`` at 0 with ``scan_mode`` at 0 and the synchronizers in place, and the shift mode holds ``scan_en``
 at 1, so a capture with ``scan_mode`` at 1, where the reset pins reach the logic directly, has not been timed. We
@@ -415,16 +470,18 @@ recommend capture at the shift period with both resets held high until that mode
 Power
 -----
 
-The top's supply pins are its M9 straps, 37 for each rail, 1.6 um wide and running the height of the core (y = 1.1 to
-231.1 um). VSS straps sit at x = 14.4 + 25k um and VDD straps at x = 22.4 + 25k um (k = 0 to 36), as read from the
-database of 2026-12-21-top-route-6. Below them the top has an M8 mesh, M6 and M7 straps over the channels and the
-tiles, and M5 straps and M1 and M2 rails in the strips and the ends. Each tile takes its supply on its own M5 straps
-from the top's M6 straps, and each SRAM on its M4 pins.
+The top's supply pins are its M9 straps, 1.6 um wide and running the height of the core (y = 1.1 to 229.0 um). There
+are 75 VSS straps, at x = 3.9 + 25k um (k = 0 to 37) and x = 14.4 + 25k um (k = 0 to 36), and 74 VDD straps, at
+x = 7.9 + 25k um and x = 22.4 + 25k um (k = 0 to 36), as read from the database of eco-route-10. Below them the top has
+an M8 mesh, M6 and M7 straps over the channels and the tiles, and M5 straps and M1 and M2 rails in the strips and the
+ends. Each tile takes its supply on its own M5 straps from the top's M6 straps, and each SRAM on its M4 pins.
 
-The bump sites lie on a 50 um grid centred on the die, in five rows (y = 16.1, 66.1, 116.1, 166.1 and 216.1 um) and 19
-columns (x = 18.4 + 50k um, k = 0 to 18). A site whose row and column numbers add up to an even number is VDD, the
-others VSS, which gives 48 VDD and 47 VSS sites, each a 16 um pad over an M9 strap of its own rail. The top's IR
-analysis feeds each rail at three points on the strap under each pad, 144 points for VDD and 141 for VSS.
+The bump sites lie on a 50 um grid centred on the die, in five rows (y = 15.0, 65.0, 115.0, 165.0 and 215.0 um) and 19
+columns (x = 16.7 + 50k um, k = 0 to 18). A site whose row and column numbers add up to an even number is VDD, the
+others VSS, which gives 48 VDD and 47 VSS sites, each a 16 um pad. The top's IR analysis feeds each rail at three
+points on every strap of that rail under a pad. A VDD pad at column x covers two VDD straps, at x + 5.7 um and at
+x - 8.8 um, the second by only 0.03 um at the pad's edge. A VSS pad covers one VSS strap, at x - 2.3 um. This gives 288
+feed points for VDD and 141 for VSS (signoff/txdfe_top.power.toml, as used by txdfe_top-6).
 
 The specification's 3% of static drop is shared out as 1.0% in the tile and 2.0% in the top, because the two drops add.
 It assumes ideal supplies at the bump pads, so the drop in the package and the chip's bumps comes on top.
@@ -438,21 +495,27 @@ It assumes ideal supplies at the bump pads, so the drop in the package and the c
      - run
    * - tile, fed over its M5 pins
      - 1.0%
-     - 0.26% (1.8 mV)
-     - 2026-12-21-signoff-txdfe_tile-5
+     - 0.30% on VDD (2.1 mV), 0.24% on VSS (1.7 mV)
+     - txdfe_tile-8
    * - top, fed at the bump sites
      - 2.0%
-     - 3.36% on VDD (23.5 mV, at tile 9), 3.98% on VSS (27.8 mV, at radio 1's SRAM)
-     - 2026-12-21-signoff-txdfe_top-1
+     - 1.22% on VDD (8.6 mV, at tile 3), 1.46% on VSS (10.2 mV, at radio 1's SRAM)
+     - txdfe_top-6
 
-The top's analysis counts each tile with the 15.07 mW of the tile's own run on the sustained workload and each SRAM
-with the 5 mW that the specification sets. On that workload the whole block draws 273.7 mW
-(2026-12-21-signoff-txdfe_top-1), of which the tiles take 241.1 mW.
+Added together, the worst drops of the two levels come to 1.52% on VDD and 1.70% on VSS, within the specification's
+3%.
+
+The top's analysis counts each tile with the 14.98 mW of the tile's own run on the sustained workload (txdfe_tile-8).
+Each SRAM counts 8.0 mW, the 5 mW that the specification sets plus the 3.0 mW that the kit's typical Liberty view
+gives on the workload (read from the per-instance power of txdfe_top-6). On that workload the whole block draws
+272.0 mW at TT (txdfe_top-6), of which the tiles take 239.6 mW, the SRAMs 16.0 mW and the top's own cells 16.4 mW.
 
 Views, corners and parasitics
 -----------------------------
 
-``make views`` collects each level's hand-off views in build/flow/views, one folder a level:
+The views are those of the recovered databases, after leakage recovery, which changes only the Vt flavour of cells
+and leaves every wire as routed. ``make views`` writes them to build/flow/views, one folder a level, with the Vt-mix
+report of the whole block and a SHA256SUMS file. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -462,23 +525,26 @@ Views, corners and parasitics
      - made from
    * - layout
      - ``<level>.gds``
-     - the routed database after fill. The top's GDS holds the tile's GDS and an empty cell for each SRAM.
+     - the recovered database after fill. The top's GDS holds the tile's GDS and an empty cell for each SRAM.
    * - abstract
      - ``<level>.lef``
-     - ``write_abstract_lef`` on the final database, with occupied layers blocked
+     - ``write_abstract_lef`` on the recovered database, with occupied layers blocked
    * - timing
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
-     - ``write_timing_model``, one corner per tool run, on the final database with its SPEF, propagated clocks and no
-       source latency at the clock pins, without port drivers
+     - ``write_timing_model``, one corner per tool run, on the recovered database with its SPEF, propagated clocks and
+       no source latency at the clock pins, without port drivers
    * - netlist
      - ``<level>.v``
-     - the final database
+     - the recovered database
    * - parasitics
-     - ``<level>.spef``
-     - OpenRCX with the kit's rules, after fill
+     - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - OpenRCX with the kit's rules, after fill. The three files are the same extraction.
    * - constraints
-     - ``<level>.sdc``
-     - the flow's own reading of the SDC at the end of the flow (see below)
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the SDC of each mode as sign-off reads it, written out by ``write_sdc`` at SS on the routed tree
+   * - Vt mix
+     - ``vt_report.txt``
+     - the Vt mix and TT leakage of each level and of the whole block, before and after recovery
 
 .. list-table::
    :header-rows: 1
@@ -505,44 +571,37 @@ Views, corners and parasitics
      - hold
 
 The kit has one set of RC rules, so a single extraction serves all three corners. Sign-off extracts its own SPEF for
-each corner, and for both levels the three files are identical and equal the flow's SPEF apart from its header (read
-for 2026-12-21-signoff-txdfe_top-1 and 2026-12-21-signoff-txdfe_tile-5). The derates of 5% on cells and nets, and 10%
-on the SRAM, are set in the SDC, not in the views.
+each corner, and for both levels its files equal the flow's SPEF apart from the header (compared for txdfe_tile-8 and
+txdfe_top-6). The derates of 5% on cells and nets, and 10% on the SRAM, are set in the SDC, not in the views.
 
-The constraints of each mode are flow/sdc/txdfe_top.sdc and flow/sdc/txdfe_tile.sdc, read with the Tcl or environment
+The project's constraints are flow/sdc/txdfe_top.sdc and flow/sdc/txdfe_tile.sdc, read with the Tcl or environment
 variable ``SIGNOFF_MODE`` set to ``func`` or ``shift`` and with ``SCAN_EN_FREE`` unset. They take the port budgets'
-reference point from ``at_mean_arrival`` in the sign-off command's own sdc.tcl, which they source from the command's
-installation, so a team without that command needs an equivalent. The SDC in the view folder is not one of these
-modes. It is the flow's reading, with ``scan_en`` timed as data so that the flow repairs hold on the scan paths, and
-the Liberty views were written from the same reading. In those views ``scan_en`` carries hold arcs only, and
-``scan_mode`` has no arc and an input capacitance of 115.5 fF, the unbuffered net listed under What is open
-(2026-12-21-top-route-6).
-
-The view folder has not been collected for the databases of record, because ``make views`` runs the top's ECO stage,
-which has not finished (2026-12-21-top-eco-1). The same files stand in each level's results folder of
-2026-12-21-top-route-6 and 2026-12-21-tile-rebuild.
+reference register from ``at_mean_arrival`` in the sign-off command's own sdc.tcl, which they source from the
+command's installation. The mode SDC files in the view folder carry the register that this chose, at SS on the routed
+tree, as the ``-reference_pin`` of each port delay, so they can be read without that command. The Liberty views were
+written with ``scan_en`` timed as data, the flow's reading. In them ``scan_en`` carries hold arcs only.
 
 Figures that rest on the SRAM model
 -----------------------------------
 
-The kit's SRAM has one typical Liberty view, used at every corner with a 10% derate, and its power is counted at the
-specification's 5 mW. The following figures rest on it and are estimates:
+The kit's SRAM has one typical Liberty view, used at every corner with a 10% derate. The following figures rest on it
+and are estimates:
 
-* every path that starts or ends at an SRAM pin, among them the SRAM read data at +34.4 ps of setup slack at SS and
-  the SRAM write data at -15.4 ps of hold slack at FF (read from the timing tables of
-  2026-12-21-signoff-txdfe_top-1),
-* the clock arrival at the SRAMs' clock pins, 42.6 ps from the tile flops' mean at SS (own flat timing on
-  2026-12-21-top-route-6),
-* the top's power and IR drop, which count each SRAM at 5 mW (2026-12-21-signoff-txdfe_top-1).
+* every path that starts or ends at an SRAM pin, among them the SRAM read data at +103.3 ps of setup slack at SS and
+  the SRAM address inputs at +16.2 ps of hold slack at FF (read from the timing tables of txdfe_top-6),
+* the clock arrival at the SRAMs' clock pins, 16.2 ps from the tile flops' mean at SS and 11.1 ps at FF
+  (flat-timing-txdfe_top-6),
+* the top's power and IR drop, which count each SRAM at 8.0 mW, the specification's 5 mW and 3.0 mW from the view
+  (txdfe_top-6).
 
 The tile holds no SRAM, so none of the tile's figures rests on this model.
 
 Figures that follow the RTL
 ---------------------------
 
-These cycle counts and widths belong to the RTL after its round of column stages and change with it. They are kept in
-this one place. The layout figures elsewhere in these notes come from the runs they name, on the RTL of commit b707704,
-until the changed RTL has been taken through layout.
+These cycle counts and widths belong to the RTL of the column stages and change with it. They are kept in this one
+place. The layout figures elsewhere in these notes come from runs on the same RTL, the tile's from tile-route-4 and
+the top's from eco-route-10.
 
 .. list-table::
    :header-rows: 1
@@ -566,37 +625,30 @@ until the changed RTL has been taken through layout.
      - 5 ``clk`` cycles from the access pulse to ``access_done``, 6 while the loader holds the SRAM
    * - latency, strobe at the modem port to the first DAC sample that it affects
      - 14 to 17 cycles by strobe phase, equal on every chain (the bench measured 17 at most, spread 0, in
-       2026-12-21-signoff-txdfe_top-1)
+       txdfe_top-6)
 
 What is open
 ------------
 
-The block is not signed off. The misses that matter at the block's boundary come first.
+The block is not yet signed off as a whole. The items that matter at the block's boundary come first.
 
-* Hold at the modem inputs: -38.0 ps at SS and -36.6 ps at FF on 63 and 136 port registers, and two port registers
-  50.7 ps from the mean clock arrival against 46.9 ps (2026-12-21-signoff-txdfe_top-1).
-* ``scan_mode`` is driven from its pin without a buffer and reaches 1.93 ns of slew at SS against 0.32 ns
-  (2026-12-21-signoff-txdfe_top-1).
-* Static drop at the top of 3.36% on VDD and 3.98% on VSS against its 2.0% share, whose cause in the grid has not
-  been traced (2026-12-21-signoff-txdfe_top-1).
+* Insertion delay over both levels is 591.2 ps at SS on the signed-off top against the specification's 590 ps (own
+  flat timing on txdfe_top-6). The fourth ECO round trims the tile taps and brings it to 580.9 ps, with 72.1 ps of
+  skew (flat timing on txdfe_top-7). That round's route left two pins in the west end at 0.92 and 0.82 ns of slew
+  against 0.32 ns (txdfe_top-7), and a fifth round repairs them. The clock figures at the ports in these notes are
+  those of txdfe_top-6 and will move by a few picoseconds with the later rounds.
+* The plan's split of the tree between the levels is missed at SS. On eco-route-11 the top's tree reads 334.5 ps
+  against its 330 ps share, the tile trees up to 250.3 ps against 230 ps, and the port strips, loaders and column
+  stages lie up to 43.7, 36.0 and 48.6 ps from the tile flops' mean against 30 ps. Every one of these passes at FF.
+  The specification's own limits (insertion and skew) pass on eco-route-11.
 * Radio 1's coefficient write data is a two-cycle path in the top SDC (section RADIO SRAM ACCESS REGISTERS), from
   ``u_cross.command_held`` to the access registers beside SRAM 1. A chip-level timing run must read the top SDC, or
-  carry the same multicycle, or it times the path in one cycle and reports a miss (-19.0 ps at SS on the global
-  route of 2026-12-22-top-route-7, where two cycles give the path its slack).
-* Setup of -75.4 ps at SS on radio 1's SRAM write-data register, and clock slew of 79.9 ps against 60 ps at TT on four
-  clock pins of radio 0's loader (2026-12-21-signoff-txdfe_top-1).
-* The top's tree as routed. Its taps spread over 51.9 ps between tiles against 20 ps, the tile trees reach 254.7 ps
-  against their 230 ps share, and the port strips, loaders and SRAMs sit 39 to 45 ps from the tile flops' mean
-  against 30 ps, although insertion and skew over both levels meet their limits (own flat timing on
-  2026-12-21-top-route-6).
-* Over both levels, flat setup misses by 10.0 ps on the reset to tile 15, and hold by 2.7 ps at FF from tile 14 to
-  the DAC strip (own flat timing on 2026-12-21-top-route-6).
-* The ECO on the routed top was stopped before it finished (2026-12-21-top-eco-1), and the top has no recorded sign-off
-  figures yet.
-* Leakage recovery to the Vt mix has not been run on the closed databases.
-* In the routed top of commit b707704 the APB slave, the NCO registers and the loaders lie along the middle channel
-  over columns 0 to 3, not in the west and east ends as planned. The flow now holds them in regions at the ends, and
-  each column's stage at its column.
-* The RTL now has a register stage per column for reset, configuration and swap, a register on the swap at the
-  tile's entry and on the SRAM write path, and a tile ``cfg_data`` of 48 bits. The figures above that follow the RTL
-  are those of the changed RTL, while the layout figures in these notes still come from runs on commit b707704.
+  carry the same multicycle, or it times the path in one cycle.
+* The bumps are centred on the present die, but the M9 straps keep offsets set for an earlier, wider outline, so each
+  VDD pad also overlaps a second VDD strap by 0.03 um at its edge, and the IR analysis counts it as a feed (see the
+  implementation plan, Power). The top's 1.22% VDD drop rests partly on those edge feeds.
+* Sign-off counts each SRAM at 8.0 mW in power and IR drop, its own 5 mW plus 3.0 mW from the Liberty view, which is
+  pessimistic against the specification's 5 mW.
+* Of the port registers, 186 of the 200 modem registers of the south row's chains and 521 of the 672 DAC registers of
+  the north row's lanes lie in the middle channel rather than in their edge strips. Their port budgets pass.
+* ``make signoff`` from a clean checkout has not been run, so the databases of record were made stage by stage.

@@ -89,3 +89,17 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-signoff-txdfe_top-6p,2026-12-23,txdfe_top,signoff,9.9,,6.3,,,,,eco-route-10,--only timing at -j14: setup +9.9 ps; hold +6.3 ps; clock-pin slew 54.7 ps at TT; port skew 38.2 ps at SS; electrical pass; only the stale pending slack row fails
 2026-12-23-signoff-txdfe_top-6,2026-12-23,txdfe_top,signoff,9.9,0,6.3,,0,3448,12905,eco-route-10 (cfe1675),full run with --record at -j14 (31 min): SIGNOFF PASS with 29 checks (drc lvs equiv rtl routing ir clocks electrical slack power goals levels among them); figures written to runs/signoff.csv; IR 1.22% VDD 1.46% VSS; power 272.0 mW
 2026-12-23-flat-timing-txdfe_top-6,2026-12-23,txdfe_top,flat,6.2,0,10.4,,,,,txdfe_top-6 (eco-route-10) with txdfe_tile-8,make -k flat-timing on 6 threads (7 min a corner): setup +6.2 ps SS +250.4 ps FF; hold +39.2 ps SS +10.4 ps FF; insertion 591.2 ps against 590 and skew 82.3 ps at SS; top tree 348.8 ps with taps 10.3 ps apart; strips 56.2 loaders 48.3 column stages 61.1 ps from the tile mean at SS; FAIL on the clock budgets
+2026-12-23-make-signoff-clean-start,2026-12-23,both,signoff,,,,,,,,379295f,make signoff on a clean clone at 8 threads: stopped after 10 min in the tile's synthesis to free cores and because the Makefile then gained the fourth ECO round; no result
+2026-12-23-tile-leakage-r3,2026-12-23,txdfe_tile,7_leakage,6.25,,9.87,,,5617,39977,379295f on tile-route-4 (variant r3),make tile-leakage on 4 threads (18 min) with txdfe_tile-8's parasitics: 5379 cells changed and 355 taken back; SLVT 6302 to 2283; same swaps as tile-leakage-r2
+2026-12-23-signoff-txdfe_tile_leakage-3,2026-12-23,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,tile-leakage-r3,full run at -j6 (13 min) without --record: SIGNOFF PASS with 29 checks (frozen goals record among them); figures equal txdfe_tile_leakage-2's
+2026-12-23-scan-checks-r7g,2026-12-23,txdfe_top,scan,,,,,,,,eco-route-10 with tile-route-4,make -k scan-checks (11 min): tile 2 chains and top 18 chains of 71708 flops shift every bit; four-state reset passes at both levels; both fail cases fail as they should
+2026-12-23-eco-route-11-try1,2026-12-23,txdfe_top,7_eco_4,,,,,,,,86d75d0 on eco-route-10,fourth ECO round (tap trim): 16 delay buffers removed; stopped in the first hold iteration on GRT-0232 in the incremental global route's update before any route
+2026-12-23-eco-route-11,2026-12-23,txdfe_top,7_eco_4,,,,,0,3462,12905,0e58437 on eco-route-10 (variant r7h),fourth ECO round with -allow_congestion on the incremental route at 8 threads (1 h 44 min): 16 tap delay buffers removed; 23 hold buffers; 455 nets routed again; detailed route 946/402/361/74/19/9/3/3/0
+2026-12-23-signoff-txdfe_top-7,2026-12-23,txdfe_top,signoff,9.8,,6.2,,0,3462,12905,eco-route-11 (0e58437),full run at -j10 (33 min) not recorded: SIGNOFF FAIL on electrical alone (28 passed): two west-end pins at 0.92 and 0.82 ns of slew after a 47 fF detour of the detailed route; power 271.99 mW
+2026-12-23-flat-timing-txdfe_top-7,2026-12-23,txdfe_top,flat,6.2,0,8.0,,,,,txdfe_top-7 (eco-route-11) with txdfe_tile-8,make -k flat-timing on 6 threads (9 min): setup +6.2 ps SS; hold +35.1 ps SS +8.0 ps FF; insertion 580.9 ps and skew 72.1 ps at SS (414.2 and 58.8 at FF); top tree 334.5 ps with taps 10.9 ps apart; tile trees to 250.3 ps; strips 43.7 loaders 36.0 column stages 48.6 ps from the tile mean at SS; every clock budget passes at FF
+2026-12-23-top-leakage-r7g,2026-12-23,txdfe_top,7_leakage,9.88,,9.16,,,,22731,5f1789d on eco-route-10 (variant leak_r7g),make top-leakage stage on 4 threads (9 min) on the recovered tile's views: 6809 cells changed and 8 taken back; SLVT 2233 to 860
+2026-12-23-signoff-txdfe_top_leakage-r7g,2026-12-23,txdfe_top,signoff,9.9,,9.7,,0,3448,12905,top-leakage-r7g with tile-leakage-r3,full run at -j6 without --record: 30 passed (frozen goals levels lvs drc ir among them); failed only record (no row yet); power 267.84 mW
+2026-12-23-vt-report-r7g,2026-12-23,both,vt,,,,,,,,tile-leakage-r3 and top-leakage-r7g,make vt-report: tile SLVT 15.8 to 5.7% and 84.05 to 46.17 uW; top 9.8 to 3.8% and 304.97 to 287.23 uW; block 15.6 to 5.6% and 1.650 to 1.026 mW at TT; PASS
+2026-12-23-views-r7g,2026-12-23,both,views,,,,,,,,be10a2f on tile-leakage-r3 and top-leakage-r7g,make views-collect (2 min): GDS LEF Liberty at SS TT FF netlist SPEF and mode SDC of both levels with the Vt report and SHA256SUMS in build/flow/views
+2026-12-23-top-leakage-r7h,2026-12-23,txdfe_top,7_leakage,,,,,,,22731,5f1789d on eco-route-11 (variant leak),make top-leakage stage (8 min): 6808 cells changed and 10 taken back; not signed off since eco-route-11 fails electrical
+2026-12-23-signoff-txdfe_top_leakage-1,2026-12-23,txdfe_top,signoff,9.9,,9.7,,0,3448,12905,top-leakage-r7g with tile-leakage-r3 (goals of this commit),full run with --record at -j6 (55 min): SIGNOFF PASS with 30 checks (frozen goals levels drc lvs ir among them); goals power 267.84 mW below 271.99 and leakage 0.291 mW below 0.312 with setup and hold no worse than txdfe_top-6; figures written to runs/signoff.csv

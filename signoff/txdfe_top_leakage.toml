@@ -121,12 +121,21 @@ from = ["u_apb.command", "u_apb.low_held", "u_cross.answer", "u_nco_regs.*"]
 reason = "command, answer and staged NCO words are held until the synchronised toggle has been seen"
 
 # TARGETS
-# Power and leakage below the routed top's run (txdfe_top-1, 273.68 and
-# 0.3126 mW), until the closed top's run gives the figures to beat.
+# Power and leakage below the closed top's run (txdfe_top-6, 272.00 and
+# 0.3123 mW), and no worst slack below it (+9.9 ps setup, +6.3 ps hold): the
+# recovery leaves every path under its guard as it was.
 [[goal]]
 figure = "power_mw"
-max = 273.68
+max = 271.99
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.3126
+max = 0.312
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0098
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0063

@@ -14,12 +14,15 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 Both levels say SIGNOFF PASS, each on its own database: the tile on the RTL of the column stages (txdfe_tile-6, and
 again on the tile the top uses, txdfe_tile-8 and txdfe_tile-9; runs/2026-12-22-rebuild-r2.rst) and the top built on
 it (txdfe_top-6, recorded in runs/signoff.csv), after three rounds of its ECO over the whole die
-(runs/2026-12-23-top-eco-whole.rst). The RTL was changed after its freeze for the top's timing (see RTL freeze). The
-work is not done: the rounds that made the signed-off top were run one by one on one database, and `make signoff`
-from a clean checkout has not been run; our own checks still fail on the clock tree's budgets between the levels and
-were not all run on the final top (see below); the top's leakage recovery and release are still to come. The tile's
-leakage recovery is signed off on the tile of b707704 (txdfe_tile_leakage-1). The figures below name the run that
-made them.
+(runs/2026-12-23-top-eco-whole.rst). Both levels are also recovered to their Vt mix and signed off as recovered, the
+top on the recovered tile's views (txdfe_tile_leakage-3, and txdfe_top_leakage-1 on the recovered eco-route-10;
+runs/2026-12-23-top-eco-round4.rst), and the hand-off views build from them. The RTL was changed after its freeze for
+the top's timing (see RTL freeze). The design is not yet signed off as a whole. The signed-off top misses the
+specification's insertion delay over both levels by 1.2 ps (591.2 ps against 590). A fourth ECO round that trims the
+tile taps brings it to 580.9 ps (eco-route-11), but the detailed route of that round left two pins over the slew
+limit (txdfe_top-7), which a fifth round repairs. `make signoff` from a clean checkout has not been run, and our own
+checks still fail on the plan's split of the clock tree between the levels. The figures below name the run that made
+them.
 
 ## Targets and results
 
@@ -31,6 +34,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0) |
 | | | top after global routing and the hold sessions, flow's estimate: +3.7 ps at SS | top-route-12 (cbbff9e) |
 | | | top after three rounds of its ECO: +9.9 ps at SS (signed off) | txdfe_top-6 on eco-route-10 (cfe1675) |
+| | | top after a fourth round that trims the tile taps: +9.8 ps at SS; that run fails electrical on two pins | txdfe_top-7 on eco-route-11 (0e58437) |
 | | | top after two rounds of its ECO: -9.7 ps at SS on two endpoints (radio 1's `read_data[20]` into `u_cross.answer[20]`, behind a hold buffer); +1.1 ps after the first round | txdfe_top-5 on eco-route-9 (9fe24aa); txdfe_top-4p on eco-route-8 |
 | | | top as routed, before its ECO: -7.5 ps at SS on one endpoint (radio 1's SRAM read data into `u_cross.answer[7]`) | txdfe_top-2 on top-route-12 |
 | | | before it: -19.0 ps at SS on radio 1's write data read in one cycle, -1.06 ps with the two-cycle path of the top SDC (checked by the configuration-timing bench at every load) | top-route-7 (RTL of 7f93cc9); its database with the SDC of 24a9dbd |
@@ -38,6 +42,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | hold at SS and FF | >= 0 | tile +9.9 ps (signed off) | txdfe_tile-6 |
 | | | top after global routing, each corner in a session of its own: +10.3 ps at SS, +10.0 ps at TT, +10.1 ps at FF (margin 10 ps) | top-route-12 |
 | | | top after three rounds of its ECO: +6.3 ps, the worst corner's (signed off) | txdfe_top-6 on eco-route-10 |
+| | | top after the fourth round: +6.2 ps, the worst corner's | txdfe_top-7 on eco-route-11 |
 | | | top after two rounds of its ECO: +6.4 ps, the worst corner's | txdfe_top-5 on eco-route-9 |
 | | | top as routed, before its ECO: -0.4 ps at SS, -10.0 ps at TT, -17.0 ps at FF (157 endpoints, scan and modem inputs into the port-in strip) | txdfe_top-2 on top-route-12 |
 | | | top as routed before: -38.0 ps at SS, -36.6 ps at FF on modem input registers | txdfe_top-1 (b707704) |
@@ -47,12 +52,14 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 15.8% SLVT, 79.4% RVT of 39,977 cells, 84.05 uW at TT | vt-leakage on txdfe_tile-6 |
 | | | rebuilt tile after leakage recovery: 15.8% to 5.7% SLVT, 88.1% RVT, TT leakage 84.05 to 46.17 uW, power 14.98 to 14.72 mW (signed off) | txdfe_tile_leakage-2 (tile RTL of 92336ca) |
 | | | tile of b707704 after leakage recovery: 19.5% to 4.3% SLVT, TT leakage 98.2 to 41.3 uW (signed off) | txdfe_tile_leakage-1 (b707704 with ab8676c's scripts) |
-| | | top 11.4% SLVT, 62.8% RVT of 20,574 cells | vt-leakage on txdfe_top-1 (b707704) |
-| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 591.2 ps, skew 82.3 ps at SS on the signed-off top with its signed-off tile (416.6 and 62.7 ps at FF) | flat-timing on txdfe_top-6 (eco-route-10) |
+| | | top after leakage recovery: 9.8% to 3.8% SLVT, 94.9% RVT of 22,731 cells, TT leakage 304.97 to 287.23 uW, power 272.00 to 267.84 mW; whole block 15.6% to 5.6% SLVT and 1.650 to 1.026 mW (signed off) | txdfe_top_leakage-1 and vt-report on the recovered eco-route-10 (5f1789d), recovered tile of tile-route-4 (txdfe_tile_leakage-3) |
+| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 580.9 ps, skew 72.1 ps at SS after the fourth round's tap trim (414.2 and 58.8 ps at FF) | flat-timing on txdfe_top-7 (eco-route-11) |
+| | | 591.2 ps, skew 82.3 ps at SS on the signed-off top with its signed-off tile (416.6 and 62.7 ps at FF) | flat-timing on txdfe_top-6 (eco-route-10) |
 | | | 586.6 ps, skew 77.7 ps at SS (the top after two ECO rounds with its signed-off tile) | flat-timing on txdfe_top-5 (eco-route-9) |
 | | | 578.0 ps, skew 92.3 ps at SS (routed top of b707704 with its signed-off tile) | flat-timing on top-route-6 |
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 207.9 to 248.6 ps, mean 232.2 ps, skew 40.7 ps at SS (34.2 ps at FF) | clock-tile on txdfe_tile-6 |
-| top's share of the tree | 330 ps, 20 ps between tiles | 348.8 ps, 10.3 ps between tiles on the signed-off top | flat-timing on txdfe_top-6 (eco-route-10) |
+| top's share of the tree | 330 ps, 20 ps between tiles | 334.5 ps, 10.9 ps between tiles after the tap trim; tile trees there to 250.3 ps | flat-timing on txdfe_top-7 (eco-route-11) |
+| | | 348.8 ps, 10.3 ps between tiles on the signed-off top | flat-timing on txdfe_top-6 (eco-route-10) |
 | | | 344.3 ps, 19.7 ps between tiles, after the ECO's tap balance and slew repeaters | flat-timing on txdfe_top-5 (eco-route-9) |
 | | | 326.3 ps, 51.9 ps between tiles as routed; 14.7 ps at global route on the same tree | flat-timing on top-route-6; top-grt-balance-trial |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile 0.23% VDD, 0.26% VSS | txdfe_tile-ir (tile of b707704); ir passes in txdfe_tile-6 |
@@ -70,17 +77,19 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 
 | check | database | result |
 |---|---|---|
-| scan shift, tile | rebuilt tile (tile-route-2, the tile of txdfe_tile-6) | pass: chains of 2,106 and 2,105 flops, every bit at its cycle and polarity |
-| scan shift, top | routed top (top-route-6, 6_final), signed-off tile in every copy | pass: 18 chains of 320 to 4,589 flops (tiles included) through all 16 tiles, 71,325 flops, 9,242 shift cycles |
-| four-state reset, tile | rebuilt tile (tile-route-2) | pass: `lane_out` and `stream_error` known and zero |
-| four-state reset, top | same routed top, tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle |
+| scan shift, tile | tile of tile-route-4 (txdfe_tile-8) | pass: chains of 2,106 and 2,105 flops, every bit at its cycle and polarity, 4,276 shift cycles (scan-checks-r7g) |
+| scan shift, top | signed-off top (eco-route-10, txdfe_top-6), tile of tile-route-4 in every copy | pass: 18 chains of 516 to 4,514 flops (tiles included) through all 16 tiles, 71,708 flops, 9,092 shift cycles (scan-checks-r7g) |
+| four-state reset, tile | tile of tile-route-4 | pass: `lane_out` and `stream_error` known and zero (scan-checks-r7g) |
+| four-state reset, top | signed-off top (eco-route-10), tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle (scan-checks-r7g) |
+| flat timing | signed-off tile (txdfe_tile-8) in all 16 copies, the top after the fourth ECO round (txdfe_top-7, eco-route-11) with its extraction | setup +6.2 ps at SS, hold +35.1 ps at SS and +8.0 ps at FF; fails on its clock part (next row) |
+| insertion and skew | same | pass on the specification's limits: 580.9 ps and 72.1 ps at SS (414.2 and 58.8 ps at FF); fail on the plan's split at SS: top tree 334.5 ps against 330 with 10.9 ps between tiles, tile trees up to 250.3 ps against 230 with 40.6 ps of skew, port strips 43.7 ps, loaders 36.0 ps and column stages 48.6 ps from the tile flops' mean against 30; every budget passes at FF |
 | flat timing | signed-off tile (txdfe_tile-8) in all 16 copies, the signed-off top (txdfe_top-6, after three ECO rounds) with its extraction | setup +6.2 ps at SS and +250.4 ps at FF, hold +39.2 ps at SS and +10.4 ps at FF (the FF minimum across a tile boundary); fails on its clock part (next row) |
 | insertion and skew | same | fail: 591.2 ps at SS against 590 (416.6 ps at FF), skew 82.3 ps against 100; top tree 348.8 ps against 330 with 10.3 ps between tiles (within 20); tile trees up to 242.4 ps against 230 with 40.4 ps of skew against 40; port strips 56.2 ps, loaders 48.3 ps and column stages 61.1 ps from the tile flops' mean at SS against 30 (27.6, 33.6 and 31.7 ps at FF) |
 | flat timing | signed-off tile (txdfe_tile-5) in all 16 copies, routed top (top-route-6) with the extracted parasitics of txdfe_top-1 | fail: setup -75.4 ps at SS (radio 1's write data), the reset to tile 15 -10.0 ps; hold -28.5 ps at SS and -25.6 ps at FF (modem inputs into the port-in strip; at FF also -20.0 ps inside `u_cross.answer`), -2.7 ps across a tile boundary at FF; setup at FF +174.3 ps |
 | insertion and skew | same | fail: 578.0 ps and 92.3 ps at SS against 590 and 100 (419.2 and 80.7 ps at FF); tile trees up to 254.7 ps against 230; top tree 326.3 ps with 51.9 ps between tiles against 20; port strips 44.8 ps, loaders 39.4 ps and SRAMs 42.6 ps from the tile flops' mean against 30 |
 | Vt mix and TT leakage | rebuilt tile (txdfe_tile-6); routed top of b707704 (txdfe_top-1) | tile 15.8% SLVT, 79.4% RVT of 39,977 cells, 84.05 uW; top 11.4% SLVT, 62.8% RVT of 20,574 cells, 305.6 uW |
 | clock tree of the tile | rebuilt tile (txdfe_tile-6) | fail at SS: tree 207.9 to 248.6 ps against the 230 ps share, skew 40.7 ps against 40; pass at FF (127.6 to 161.8 ps, 34.2 ps) |
-| Vt mix and TT leakage before and after recovery | recovered tile of b707704 (tile-leakage-2), routed top (txdfe_top-1) | fail: the top has no recovery yet; tile 19.5% to 4.3% SLVT, 98.2 to 41.3 uW; whole block 1.88 to 0.97 mW with the top as routed |
+| Vt mix and TT leakage before and after recovery | tile of tile-route-4 and its recovery (tile-leakage-r3); eco-route-10 and its recovery (top-leakage-r7g) | pass: tile 15.8% to 5.7% SLVT, 84.05 to 46.17 uW; top 9.8% to 3.8% SLVT, 304.97 to 287.23 uW; whole block 15.6% to 5.6% SLVT, 1.650 to 1.026 mW (vt-report-r7g) |
 | utilization | signed-off tile, routed top (txdfe_top-1) | tile 60.2%, top 5.4% of the core less macros (3,056 um2 of cells) |
 
 ## What is closed and what is open
@@ -99,6 +108,8 @@ Closed:
   tile of b707704 (txdfe_tile_leakage-1).
 * The top's hand-placed clock tree (trunk, tile H-tree and register H-tree, balanced to the tile flops' mean), now with
   every clock gate among its registers and repeated feeds to far branches.
+* Leakage recovery at both levels as an ECO on the closed database, with its own sign-off configuration, and the
+  hand-off views built from the recovered databases (runs/2026-12-23-top-eco-round4.rst).
 * The top's floorplan: the west end's logic held in a placement region, each column's stage at its column, and a
   power grid that reads 1.50% and 1.58% of static drop against the top's 2.0% (on the top of b707704 with the grid
   rebuilt, txdfe_top-ir-2).
@@ -112,11 +123,13 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top's ECO now needs three rounds over the whole die (eco-route-8, -9, -10), and the signed-off database was made
-  round by round on one copy of top-route-12 as the scripts changed (the record names each round's commit). The
-  Makefile's `top-final` runs the same three rounds, but not yet from a clean checkout, and `make signoff` as a whole
-  has not been run. The third round's tap padding and the clock-slew repeaters move the tile taps later, against the
-  top's 330 ps share of the tree.
+* The top's ECO now runs five rounds over the whole die, and the signed-off database was made round by round on one
+  copy of top-route-12 as the scripts changed (the records name each round's commit). The fourth round
+  (flow/scripts/top_tap_trim.tcl) takes out the tap padding that the later rounds' slew repeaters made needless, and
+  brings the insertion over both levels from 591.2 to 580.9 ps. Its detailed route took two short west-end nets round
+  a 47 fF detour, whose pins then saw 0.92 and 0.82 ns of slew against 0.32 ns (txdfe_top-7, SIGNOFF FAIL on
+  electrical alone), and the fifth round repairs on its extraction (eco-route-12). The Makefile's `top-final` runs
+  the five rounds, but not yet from a clean checkout, and `make signoff` as a whole has not been run.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
@@ -137,20 +150,17 @@ Open (signoff/pending lists each miss with its figure):
   (flow/scripts/top_port_window.tcl), the tile taps, then repair. The flow's hold sessions at global route read the
   port strip's short data paths about 26 ps slower than extracted (the nets' capacitance 1.8 times as much), which is
   why hold there is repaired on the extraction.
-* The top's clock tree as routed: the ECO balances the tile taps on the extraction (flow/scripts/top_tap_balance.tcl).
-  They spread over 19.6 ps at SS on eco-route-8's extraction and 20.8 ps on eco-route-9's, against the plan's 20 ps,
-  but the slew repeaters in front of the tile clk pins and the tap padding moved the taps later, to 343.6 to
-  366.8 ps at SS (late arrival, ECO session) against 315.4 to 342.3 ps before the ECO, and the third round padded 11
-  tiles more. Flat timing on the signed-off top reads the top's tree at 348.8 ps against its 330 ps share, with the
-  taps 10.3 ps apart, and insertion over both levels at 591.2 ps against 590 (skew 82.3 ps against 100); the port
-  strips, loaders and column stages lie up to 56.2, 48.3 and 61.1 ps from the tile flops' mean against 30.
+* The top's clock tree as routed. After the tap trim (eco-route-11) the taps lie 10.9 ps apart and the top's tree
+  reads 334.5 ps at SS against its 330 ps share; the port strips, loaders and column stages lie up to 43.7, 36.0 and
+  48.6 ps from the tile flops' mean against 30. Every one of these budgets passes at FF. Before the trim the third
+  round's tap padding and the slew repeaters had moved the taps to 348.8 ps (eco-route-10).
 * The tile's own tree at SS: 248.6 ps against its 230 ps share and 40.7 ps of skew against 40 (txdfe_tile-6).
   The tile rebuilt from a clean build folder (tile-route-3) repeats tile-route-2's routing pass for pass, and its
   abstract's slow session reads the tree at 211.5 to 254.3 ps, mean 238.0 ps.
-* Leakage recovery at the top. The rebuilt tile's recovery is signed off against targets from its own closed run
-  (txdfe_tile_leakage-2: SIGNOFF PASS, power 14.72 mW below 14.97, leakage 0.049 mW below 0.089, setup and hold no
-  worse). The top's (``make top-leakage``) waits for the closed top, and until then ``make vt-report`` fails on the
-  top's missing figures. ``make signoff`` does not run the recovery yet.
+* Leakage recovery runs on the closed databases as an ECO stage of its own at each level (`make tile-leakage`,
+  `make top-leakage`), with its own sign-off configuration. Both recovered levels are signed off on the tile of
+  tile-route-4 and the top of eco-route-10 (txdfe_tile_leakage-3, txdfe_top_leakage-1). The recovery of the final top
+  waits for the fifth ECO round.
 
 ## RTL freeze
 
@@ -229,14 +239,19 @@ configuration's targets, which CI does not read.
 
 Other targets:
 
-* `make` builds both levels to GDS and collects the hand-off views of each level in build/views: GDS, LEF, Liberty
-  at SS, TT and FF, netlist, SPEF and SDC.
-* `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then on the top, in
-  every mode and corner, then our own checks (`make own-checks`), and fails unless both levels say SIGNOFF PASS and
-  every check passes. It takes several hours on 8 cores. `make -k` shows every result.
-* `make tile-leakage` recovers leakage on the closed tile (variant `leak`, from `LEAK_SOURCE` and sign-off's
-  parasitics in `LEAK_PARASITICS`), `make top-leakage` does the same at the top on the recovered tile, and
-  `make vt-report` gives each level's and the whole block's Vt mix and TT leakage before and after.
+* `make` builds both levels to GDS, closes them with their ECO stages, recovers their leakage, and collects the
+  hand-off views of the recovered levels in build/flow/views (`make views`): GDS, LEF, Liberty at SS, TT and FF, the
+  netlist, the SPEF under each corner's name, the SDC of each mode, the Vt report and a SHA256SUMS file.
+  `make views-collect` writes the folder from recovered databases that already exist.
+* `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the closed and the recovered
+  tile and then on the closed and the recovered top (signoff/txdfe_tile.toml, txdfe_tile_leakage.toml,
+  txdfe_top.toml, txdfe_top_leakage.toml), in every mode and corner, then our own checks on the recovered databases
+  (`make own-checks`), and fails unless all four runs say SIGNOFF PASS and every check passes. It takes several hours
+  on 8 cores. `make -k` shows every result.
+* `make tile-leakage` recovers leakage on the closed tile (variant `leak`, from `LEAK_SOURCE`; each corner's
+  parasitics link to the flow's own extraction, which equals sign-off's), `make top-leakage` does the same at the top
+  on the recovered tile, and `make vt-report` gives each level's and the whole block's Vt mix and TT leakage before
+  and after.
 * `make tile` and `make top` (each level through placement), `make tile-sizing` (the notch section count),
   `make model-check`, `make tile-vectors`, `make scan-checks`, `make sta-checks`.
 
