@@ -635,8 +635,8 @@ The block is not yet signed off as a whole. The items that matter at the block's
 * Insertion delay over both levels is 591.2 ps at SS on the signed-off top against the specification's 590 ps (own
   flat timing on txdfe_top-6). The fourth ECO round trims the tile taps and brings it to 580.9 ps, with 72.1 ps of
   skew (flat timing on txdfe_top-7). That round's route left two pins in the west end at 0.92 and 0.82 ns of slew
-  against 0.32 ns (txdfe_top-7), and a fifth round repairs them. The clock figures at the ports in these notes are
-  those of txdfe_top-6 and will move by a few picoseconds with the later rounds.
+  against 0.32 ns (txdfe_top-7), which a fifth round of repair did not mend (txdfe_top-8p). The clock figures at the
+  ports in these notes are those of txdfe_top-6 and will move by a few picoseconds with the later rounds.
 * The plan's split of the tree between the levels is missed at SS. On eco-route-11 the top's tree reads 334.5 ps
   against its 330 ps share, the tile trees up to 250.3 ps against 230 ps, and the port strips, loaders and column
   stages lie up to 43.7, 36.0 and 48.6 ps from the tile flops' mean against 30 ps. Every one of these passes at FF.

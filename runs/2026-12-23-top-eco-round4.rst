@@ -58,9 +58,14 @@ Runs
    * - flat-timing on txdfe_top-7 with txdfe_tile-8 (6 threads, 9 min)
      - setup +6.2 ps at SS, hold +35.1 ps at SS and +8.0 ps at FF. Insertion 580.9 ps at SS (414.2 ps at FF), skew
        72.1 ps.
-   * - eco-route-12 (variant r7i, b3f6f6d)
-     - the fifth round, a repair on eco-route-11's extraction: 13 slew violations found, 11 nets to route again.
-       Running when this record was written.
+   * - eco-route-12 (variant r7i, b3f6f6d, 8 threads, 1 h 14 min)
+     - the fifth round, a repair on eco-route-11's extraction: 13 slew violations found and one driver resized
+       (``place8425``, BUFx2 LVT to BUFx3 RVT), 11 nets routed again, detailed route 515, 265, 252, 10, 0 violations.
+   * - txdfe_top-8p on eco-route-12 (``--only electrical,slack``, -j6)
+     - slack passes, electrical fails on the same two pins at 0.95 and 0.82 ns. The two nets still carry 47.2 and
+       42.0 fF of wire. At SS the driver's output slew is 215 ps and the far end's 948 ps, so the slew is the
+       detour's resistance, which no driver size mends. Repair judged the nets it resized on placement estimates of
+       a 9 um wire and took them as mended.
 
 Clock tree over both levels, own flat timing at SS with the signed-off tile:
 
@@ -162,7 +167,10 @@ input.
 What is open
 ------------
 
-* The fifth round and the sign-off of its result, then the recovery and the recovered run on it.
+* The two detoured nets of the west end. The next step is an ECO that removes their wires and moves or shields their
+  sinks so that the router cannot take the detour again, judged on the extraction, then sign-off of that database,
+  its recovery and the recovered run. Until then the signed-off top stays eco-route-10 (txdfe_top-6), with the
+  insertion of 591.2 ps.
 * The plan's split of the tree at SS (top tree, tile trees, matched groups), listed in signoff/pending.
 * ``make signoff`` from a clean checkout. A start at 379295f was stopped after 10 minutes in the tile's synthesis,
   to free cores for this record's runs and because the Makefile then gained the fourth round.

@@ -103,3 +103,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-views-r7g,2026-12-23,both,views,,,,,,,,be10a2f on tile-leakage-r3 and top-leakage-r7g,make views-collect (2 min): GDS LEF Liberty at SS TT FF netlist SPEF and mode SDC of both levels with the Vt report and SHA256SUMS in build/flow/views
 2026-12-23-top-leakage-r7h,2026-12-23,txdfe_top,7_leakage,,,,,,,22731,5f1789d on eco-route-11 (variant leak),make top-leakage stage (8 min): 6808 cells changed and 10 taken back; not signed off since eco-route-11 fails electrical
 2026-12-23-signoff-txdfe_top_leakage-1,2026-12-23,txdfe_top,signoff,9.9,,9.7,,0,3448,12905,top-leakage-r7g with tile-leakage-r3 (goals of this commit),full run with --record at -j6 (55 min): SIGNOFF PASS with 30 checks (frozen goals levels drc lvs ir among them); goals power 267.84 mW below 271.99 and leakage 0.291 mW below 0.312 with setup and hold no worse than txdfe_top-6; figures written to runs/signoff.csv
+2026-12-23-eco-route-12,2026-12-23,txdfe_top,7_eco_5,,,,,0,,12905,b3f6f6d on eco-route-11 (variant r7i),fifth ECO round at 8 threads (1 h 14 min): repair found 13 slew violations and resized one driver; 11 nets routed again; detailed route 515/265/252/10/0; the two detoured nets kept their wires of 42 and 47 fF
+2026-12-23-signoff-txdfe_top-8p,2026-12-23,txdfe_top,signoff,,,,,,,,eco-route-12,--only electrical slack at -j6 (1 min): slack passes; electrical fails on the same two pins at 0.95 and 0.82 ns of slew (215 ps at the driver and 948 ps at the far end of a 47 fF wire)

@@ -20,7 +20,7 @@ runs/2026-12-23-top-eco-round4.rst), and the hand-off views build from them. The
 the top's timing (see RTL freeze). The design is not yet signed off as a whole. The signed-off top misses the
 specification's insertion delay over both levels by 1.2 ps (591.2 ps against 590). A fourth ECO round that trims the
 tile taps brings it to 580.9 ps (eco-route-11), but the detailed route of that round left two pins over the slew
-limit (txdfe_top-7), which a fifth round repairs. `make signoff` from a clean checkout has not been run, and our own
+limit (txdfe_top-7), and a fifth round of repair did not mend them (txdfe_top-8p). `make signoff` from a clean checkout has not been run, and our own
 checks still fail on the plan's split of the clock tree between the levels. The figures below name the run that made
 them.
 
@@ -128,8 +128,10 @@ Open (signoff/pending lists each miss with its figure):
   (flow/scripts/top_tap_trim.tcl) takes out the tap padding that the later rounds' slew repeaters made needless, and
   brings the insertion over both levels from 591.2 to 580.9 ps. Its detailed route took two short west-end nets round
   a 47 fF detour, whose pins then saw 0.92 and 0.82 ns of slew against 0.32 ns (txdfe_top-7, SIGNOFF FAIL on
-  electrical alone), and the fifth round repairs on its extraction (eco-route-12). The Makefile's `top-final` runs
-  the five rounds, but not yet from a clean checkout, and `make signoff` as a whole has not been run.
+  electrical alone). The fifth round (eco-route-12) resized one driver on placement estimates and routed 11 nets
+  again, but the two nets kept their detour (47.2 and 42.0 fF) and their slew (0.95 and 0.82 ns, txdfe_top-8p): the
+  slew is the wire's resistance, 215 ps at the driver and 948 ps at the far end. The Makefile's `top-final` runs the
+  five rounds, but not yet from a clean checkout, and `make signoff` as a whole has not been run.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
