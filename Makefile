@@ -187,7 +187,7 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 # at FF, three DAC registers 0.15 ps outside the window).
 top-final: top-route
 	$(TOP) finish
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_5.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_4.done
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
 # bounded routes the changed nets in eco_route.py with all other wiring held,
@@ -239,11 +239,6 @@ $(eval $(call eco_round,7_eco_3,7_eco_2,7_7_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO
 # put the insertion over both levels at 591.2 ps against 590. Hold is then
 # repaired as in the third round.
 $(eval $(call eco_round,7_eco_4,7_eco_3,7_10_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1 ECO_DELAY_CELLS= TOP_TAP_BALANCE=0 TOP_TAP_TRIM=1,flow/scripts/top_tap_trim.tcl))
-
-# The fifth round repairs on the fourth round's extraction: there the detailed
-# router had taken two short nets of the west end around a detour of about
-# 47 fF, and their pins saw up to 0.92 ns of slew (eco-route-11, txdfe_top-7).
-$(eval $(call eco_round,7_eco_5,7_eco_4,7_13_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1 ECO_DELAY_CELLS= TOP_TAP_BALANCE=0))
 
 # Shows the check stage failing on a routed ECO database with one open, one
 # short and one held net rewritten. Each check must count its own fault, and

@@ -65,7 +65,8 @@ Runs
      - slack passes, electrical fails on the same two pins at 0.95 and 0.82 ns. The two nets still carry 47.2 and
        42.0 fF of wire. At SS the driver's output slew is 215 ps and the far end's 948 ps, so the slew is the
        detour's resistance, which no driver size mends. Repair judged the nets it resized on placement estimates of
-       a 9 um wire and took them as mended.
+       a 9 um wire and took them as mended. The round (7_eco_5 at b3f6f6d) was taken out of the Makefile again,
+       since it costs a whole-die route and does not mend what it was added for.
 
 Clock tree over both levels, own flat timing at SS with the signed-off tile:
 

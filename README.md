@@ -123,15 +123,16 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top's ECO now runs five rounds over the whole die, and the signed-off database was made round by round on one
+* The top's ECO now runs four rounds over the whole die, and the signed-off database was made round by round on one
   copy of top-route-12 as the scripts changed (the records name each round's commit). The fourth round
   (flow/scripts/top_tap_trim.tcl) takes out the tap padding that the later rounds' slew repeaters made needless, and
   brings the insertion over both levels from 591.2 to 580.9 ps. Its detailed route took two short west-end nets round
   a 47 fF detour, whose pins then saw 0.92 and 0.82 ns of slew against 0.32 ns (txdfe_top-7, SIGNOFF FAIL on
   electrical alone). The fifth round (eco-route-12) resized one driver on placement estimates and routed 11 nets
   again, but the two nets kept their detour (47.2 and 42.0 fF) and their slew (0.95 and 0.82 ns, txdfe_top-8p): the
-  slew is the wire's resistance, 215 ps at the driver and 948 ps at the far end. The Makefile's `top-final` runs the
-  five rounds, but not yet from a clean checkout, and `make signoff` as a whole has not been run.
+  slew is the wire's resistance, 215 ps at the driver and 948 ps at the far end. That round was dropped from the
+  Makefile, whose `top-final` runs the four rounds, but not yet from a clean checkout, and `make signoff` as a whole
+  has not been run.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
