@@ -177,7 +177,7 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 	touch $@
 
 # As at the tile, the last violations are fixed by an ECO on the routed top, in
-# two rounds. Each lists the clock pins over the slew limit at TT, repairs on
+# rounds, each with its reason at its rule below. Each lists the clock pins over the slew limit at TT, repairs on
 # the routed parasitics and routes the changed nets over the whole die, and
 # replaces 6_1_fill.odb only when its route passes. The second round works on
 # the first one's extraction: it brings late port registers back into the port
@@ -187,7 +187,7 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 # at FF, three DAC registers 0.15 ps outside the window).
 top-final: top-route
 	$(TOP) finish
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_4.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_5.done
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
 # bounded routes the changed nets in eco_route.py with all other wiring held,
@@ -239,6 +239,14 @@ $(eval $(call eco_round,7_eco_3,7_eco_2,7_7_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO
 # put the insertion over both levels at 591.2 ps against 590. Hold is then
 # repaired as in the third round.
 $(eval $(call eco_round,7_eco_4,7_eco_3,7_10_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1 ECO_DELAY_CELLS= TOP_TAP_BALANCE=0 TOP_TAP_TRIM=1,flow/scripts/top_tap_trim.tcl))
+
+# The fifth round repairs nothing: it routes again, inside their pins' box, the
+# nets that the fourth round's route sent far round (top_detour.tcl). On
+# eco-route-11 two short nets at the mouth of the middle channel ran round the
+# north row of tiles (449.8 and 436.6 um for 36.7 and 37.0 um of half-perimeter)
+# and missed the slew limit at their far ends (txdfe_top-7). A repair of the
+# drivers on placement estimates took them as mended (eco-route-12).
+$(eval $(call eco_round,7_eco_5,7_eco_4,7_13_clock_slew,ECO_REPAIR=0 TOP_DETOUR=1,flow/scripts/top_detour.tcl))
 
 # Shows the check stage failing on a routed ECO database with one open, one
 # short and one held net rewritten. Each check must count its own fault, and

@@ -45,6 +45,15 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 set before [eco_state]
 
+# DETOURED NETS
+# A round with TOP_DETOUR = 1 lists the nets that the previous route sent far
+# outside their pins' box (top_detour.tcl); they are routed again below inside
+# that box.
+if {[env_var_equals TOP_DETOUR 1]} {
+    source [file join [file dirname [info script]] top_detour.tcl]
+    set detour_nets [top_detour_find]
+}
+
 # The incremental global route starts before any edit, so that it routes the
 # nets that the edits create. The bounded route makes its own global route of
 # the changed nets and needs none here. Fill comes out first, so that the
@@ -87,7 +96,7 @@ if {[env_var_equals TOP_TAP_BALANCE 1]} {
 # misses (or within ECO_HOLD_MARGIN), because the flow's margin would add
 # hundreds of buffers to a routed block that meets hold.
 # ECO_REPAIR = 0 leaves timing as routed and only routes again the nets of the
-# detailed router's markers.
+# detailed router's markers and the detoured nets.
 if {![env_var_equals ECO_REPAIR 0]} {
     repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -setup_margin 5 -skip_last_gasp
@@ -121,6 +130,11 @@ if {[info exists tap_trim_nets]} {
             error "eco: no net $name after the tap trim"
         }
         dict set touched $name $net
+    }
+}
+if {[info exists detour_nets]} {
+    foreach name $detour_nets {
+        dict set touched $name [[ord::get_db_block] findNet $name]
     }
 }
 # A signal net that the detailed router left in a violation is routed again
@@ -170,6 +184,9 @@ if {$bounded_route} {
     # top; top_grt_finish routes every net globally again in that case.
     source [file join [file dirname [info script]] top_grt_finish.tcl]
     top_grt_finish
+    if {[info exists detour_nets]} {
+        top_detour_guides $detour_nets
+    }
 
     # With nothing to route again the router is not started: on an unchanged tile
     # its passes over the whole die found 153 markers that the routed database did
@@ -195,6 +212,10 @@ if {$bounded_route} {
         if {$markers > 0} {
             orfs_write_db $::env(RESULTS_DIR)/${eco_name}_unclean.odb
             error "eco: the ECO's route left $markers markers (${eco_name}_drc.rpt); the routed database stays as it was, the attempt is in ${eco_name}_unclean.odb"
+        }
+        if {[info exists detour_nets] && [catch {top_detour_check $detour_nets} message]} {
+            orfs_write_db $::env(RESULTS_DIR)/${eco_name}_unclean.odb
+            error "eco: $message; the routed database stays as it was, the attempt is in ${eco_name}_unclean.odb"
         }
     }
 
