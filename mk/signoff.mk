@@ -16,8 +16,10 @@ SIGNOFF_RUNS := txdfe_tile txdfe_tile_leakage txdfe_top txdfe_top_leakage
 .PHONY: signoff signoff-verdicts own-checks $(addprefix signoff-,$(SIGNOFF_RUNS))
 
 # signoff_run NAME: the run's log keeps its last lines on the console.
+# SIGNOFF_FLAGS = --release applies the release bars to every run.
+SIGNOFF_FLAGS ?=
 signoff_run = mkdir -p $(SIGNOFF_LOGS) && \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	status=$$?; tail -40 $(SIGNOFF_LOGS)/$(1).log; exit $$status
 
 signoff-txdfe_tile: tile-abstract
