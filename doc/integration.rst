@@ -9,9 +9,12 @@ adds the port register strips, the APB slave, the NCO registers and two coeffici
 and netlist refer to it.
 
 Both levels say SIGNOFF PASS, each on its own database. The tile is signed off as txdfe_tile-8 on the database of
-tile-route-4, and the top as txdfe_top-6 on eco-route-10, the third round of the top's ECO on top-route-12, with that
+tile-route-4, and the top as txdfe_top-8 on eco-route-13, the fifth round of the top's ECO on top-route-12, with that
 tile in all 16 places. Both levels are recovered to their Vt mix and signed off as recovered (txdfe_tile_leakage-3 and
-txdfe_top_leakage-1), and the hand-off views are built from the recovered databases. What a chip team will still see as
+txdfe_top_leakage-2), and the hand-off views are built from the recovered databases. Where a figure below names
+txdfe_top-6 or eco-route-10, it was read on the third round's top, before the fourth round's tap trim and the fifth
+round's reroute of two nets; pins, outline, grid and scan chains are the same in both, and clock figures differ by a
+few picoseconds. What a chip team will still see as
 open is listed under What is open. Every figure below names the run that made it, as named in the table of runs
 (runs/runs.csv). Where we read a figure from a database or a report ourselves, the run is the one whose database we
 read. The formats, the latency and the behaviour at the ports are those of the implementation plan and the interface
@@ -192,18 +195,21 @@ the same mean:
      - flat-timing-txdfe_top-6
 
 Sign-off of the same database reads the ``clk`` mean at 540.2, 438.4 and 385.6 ps and the ``pclk`` mean at 220.8,
-165.5 and 135.7 ps at SS, TT and FF (txdfe_top-6).
+165.5 and 135.7 ps at SS, TT and FF (txdfe_top-6), and on the fifth round's top at 540, 438.2 and 385.4 ps and 220.8,
+165.5 and 135.7 ps (txdfe_top-8).
 
 These figures are counted from our clock pins. The modem's launching registers and the DAC interface's capturing
 registers should be clocked as late after the common clock source as our reference register is, that is the ``clk``
 figure of each corner plus the delay from the source to our ``clk`` pin. The APB master's registers take the ``pclk``
 figure in the same way. Sign-off allows each port register to lie at most 5% of its clock's period from the mean
-(46.9 ps on ``clk``, 200 ps on ``pclk``). The farthest ``clk`` port register lies 38.2 ps from it at SS, 30.3 ps at TT
-and 27.1 ps at FF, and the farthest ``pclk`` port register 21.9 ps at SS (txdfe_top-6).
+(46.9 ps on ``clk``, 200 ps on ``pclk``). The farthest ``clk`` port register lies 38.5 ps from it at SS, 30.6 ps at TT
+and 27.2 ps at FF, and the farthest ``pclk`` port register 21.9 ps at SS (txdfe_top-8; 38.2, 30.3 and 27.1 ps in
+txdfe_top-6).
 
-Over both levels the insertion from the ``clk`` pin to any flop is 591.2 ps at most at SS and 416.6 ps at FF, with a
-skew of 82.3 ps and 62.7 ps, against the specification's 590 ps and 100 ps (flat-timing-txdfe_top-6). The insertion
-at SS is 1.2 ps over its limit.
+Over both levels the insertion from the ``clk`` pin to any flop is 589.9 ps at most at SS and 416.4 ps at FF, with a
+skew of 81.0 ps and 61.1 ps, against the specification's 590 ps and 100 ps (flat-timing-txdfe_top-8). The insertion
+at SS is 0.1 ps inside its limit; the latest sink is in tile 0, whose clock pin has a slew repeater of the fifth ECO
+round. On the third round's top it was 591.2 ps (flat-timing-txdfe_top-6).
 
 Port budgets
 ------------
@@ -632,15 +638,14 @@ What is open
 
 The block is not yet signed off as a whole. The items that matter at the block's boundary come first.
 
-* Insertion delay over both levels is 591.2 ps at SS on the signed-off top against the specification's 590 ps (own
-  flat timing on txdfe_top-6). The fourth ECO round trims the tile taps and brings it to 580.9 ps, with 72.1 ps of
-  skew (flat timing on txdfe_top-7). That round's route left two pins in the west end at 0.92 and 0.82 ns of slew
-  against 0.32 ns (txdfe_top-7), which a fifth round of repair did not mend (txdfe_top-8p). The clock figures at the
-  ports in these notes are those of txdfe_top-6 and will move by a few picoseconds with the later rounds.
-* The plan's split of the tree between the levels is missed at SS. On eco-route-11 the top's tree reads 334.5 ps
-  against its 330 ps share, the tile trees up to 250.3 ps against 230 ps, and the port strips, loaders and column
-  stages lie up to 43.7, 36.0 and 48.6 ps from the tile flops' mean against 30 ps. Every one of these passes at FF.
-  The specification's own limits (insertion and skew) pass on eco-route-11.
+* Insertion delay over both levels is 589.9 ps at SS on the signed-off top against the specification's 590 ps (own
+  flat timing on txdfe_top-8), a margin of 0.1 ps. The fourth ECO round's tap trim had brought it to 580.9 ps
+  (txdfe_top-7), and the fifth round's slew repeater on tile 0's clock pin took 9 ps of that back. The port table of
+  the section Clocks is read on txdfe_top-6.
+* The plan's split of the tree between the levels is missed at SS. On eco-route-13 the top's tree reads 344.9 ps
+  against its 330 ps share with the taps 21.3 ps apart against 20, the tile trees up to 246.0 ps against 230 ps, and
+  the port strips, loaders and column stages lie up to 44.2, 36.5 and 49.1 ps from the tile flops' mean against
+  30 ps. Every one of these passes at FF. The specification's own limits (insertion and skew) pass on eco-route-13.
 * Radio 1's coefficient write data is a two-cycle path in the top SDC (section RADIO SRAM ACCESS REGISTERS), from
   ``u_cross.command_held`` to the access registers beside SRAM 1. A chip-level timing run must read the top SDC, or
   carry the same multicycle, or it times the path in one cycle.

@@ -105,3 +105,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-signoff-txdfe_top_leakage-1,2026-12-23,txdfe_top,signoff,9.9,,9.7,,0,3448,12905,top-leakage-r7g with tile-leakage-r3 (goals of this commit),full run with --record at -j6 (55 min): SIGNOFF PASS with 30 checks (frozen goals levels drc lvs ir among them); goals power 267.84 mW below 271.99 and leakage 0.291 mW below 0.312 with setup and hold no worse than txdfe_top-6; figures written to runs/signoff.csv
 2026-12-23-eco-route-12,2026-12-23,txdfe_top,7_eco_5,,,,,0,,12905,b3f6f6d on eco-route-11 (variant r7i),fifth ECO round at 8 threads (1 h 14 min): repair found 13 slew violations and resized one driver; 11 nets routed again; detailed route 515/265/252/10/0; the two detoured nets kept their wires of 42 and 47 fF
 2026-12-23-signoff-txdfe_top-8p,2026-12-23,txdfe_top,signoff,,,,,,,,eco-route-12,--only electrical slack at -j6 (1 min): slack passes; electrical fails on the same two pins at 0.95 and 0.82 ns of slew (215 ps at the driver and 948 ps at the far end of a 47 fF wire)
+2026-12-23-eco-route-13,2026-12-23,txdfe_top,7_eco_5,10.0,0,6.6,,0,3462,12905,f488be6 fifth round on a copy of eco-route-11 (variant r7j),whole-die ECO on 8 threads (1 h 41 min): 2 of 23766 nets detoured (net8424 449.8 um and net8434 436.6 um) routed again in their pin box to 46.6 and 41.6 um; one repeater on tile 0's clk pin for its slew at TT; 9 nets routed; detailed route 480/284/263/15/15/0
+2026-12-23-signoff-txdfe_top-8,2026-12-23,txdfe_top,signoff,10.0,,6.6,,0,3462,12905,eco-route-13 (f488be6),full run with --record at -j6 (60 min): SIGNOFF PASS with 29 checks; worst slew 0.310 ns at SS; clock-pin slew 54.8 ps at TT; port skew 38.5 ps; IR 1.22% VDD 1.46% VSS; power 272.00 mW; figures written to runs/signoff.csv
+2026-12-23-flat-timing-txdfe_top-8,2026-12-23,txdfe_top,flat,6.2,0,9.9,,,,,txdfe_top-8 (eco-route-13) with txdfe_tile-8,make -k flat-timing on 6 threads (11 min): setup +6.2 ps SS; hold +37.2 ps SS +9.9 ps FF; insertion 589.9 ps and skew 81.0 ps at SS (416.4 and 61.1 at FF); top tree 344.9 ps with taps 21.3 ps apart (tile 0 latest after its repeater); tile trees to 246.0 ps; strips 44.2 loaders 36.5 column stages 49.1 ps at SS; every clock budget passes at FF
+2026-12-23-top-leakage-r7j,2026-12-23,txdfe_top,7_leakage,,,,,,,22936,eeb3ccf on eco-route-13 (variant leak_r7j),make top-leakage stage on 4 threads (5 min) on the recovered tile's views: 6803 cells changed and 15 taken back; SLVT 9.7 to 3.7%
+2026-12-23-vt-report-r7j,2026-12-23,both,vt,,,,,,,,tile-leakage-r3 and top-leakage-r7j,make vt-report: tile SLVT 15.8 to 5.7% and 84.05 to 46.17 uW; top 9.7 to 3.7% and 304.81 to 287.09 uW; block 15.6 to 5.6% and 1.650 to 1.026 mW at TT; PASS
+2026-12-23-views-r7j,2026-12-23,both,views,,,,,,,,eeb3ccf on tile-leakage-r3 and top-leakage-r7j,make views-collect: both levels' views with the Vt report and SHA256SUMS in build/flow/views
+2026-12-23-scan-checks-r7j,2026-12-23,txdfe_top,scan,,,,,,,,top-leakage-r7j with tile-leakage-r3,make scan-shift and x-check: tile 2 chains and top 18 chains of 71708 flops shift every bit; four-state reset passes at both levels; fail cases fail as they should

@@ -32,20 +32,20 @@ txdfe_tile_leakage,wire_length_um,143957
 txdfe_top,bench_chain_output_msps,3200
 txdfe_top,bench_latency_cycles,17
 txdfe_top,bench_latency_spread_cycles,0
-txdfe_top,cell_area_um2,3448.24
+txdfe_top,cell_area_um2,3462.59
 txdfe_top,core_area_um2,212196
 txdfe_top,die_area_um2,214705
 txdfe_top,excepted_endpoints,2918
 txdfe_top,exceptions,12
-txdfe_top,hold_slack_ns,0.006337
+txdfe_top,hold_slack_ns,0.006565
 txdfe_top,max_delays_ns,5.9375
 txdfe_top,multicycles,3
 txdfe_top,period_ns,0.9375
-txdfe_top,power_mw,271.996
-txdfe_top,setup_slack_ns,0.009875
+txdfe_top,power_mw,272.003
+txdfe_top,setup_slack_ns,0.009999
 txdfe_top,synth_cells,12905
 txdfe_top,timed_endpoints,23134
-txdfe_top,wire_length_um,633922
+txdfe_top,wire_length_um,634065
 txdfe_top_leakage,bench_chain_output_msps,3200
 txdfe_top_leakage,bench_latency_cycles,17
 txdfe_top_leakage,bench_latency_spread_cycles,0

@@ -121,21 +121,22 @@ from = ["u_apb.command", "u_apb.low_held", "u_cross.answer", "u_nco_regs.*"]
 reason = "command, answer and staged NCO words are held until the synchronised toggle has been seen"
 
 # TARGETS
-# Power and leakage below the closed top's run (txdfe_top-6, 272.00 and
-# 0.3123 mW), and no worst slack below it (+9.9 ps setup, +6.3 ps hold): the
-# recovery leaves every path under its guard as it was.
+# Power and leakage below the closed top's run (txdfe_top-8, 272.003 and
+# 0.3121 mW), and no worst slack below it (+10.0 ps setup, +6.6 ps hold), each
+# slack taken 0.1 ps down: the recovery leaves every path under its guard as it
+# was.
 [[goal]]
 figure = "power_mw"
-max = 271.99
+max = 272.00
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.312
+max = 0.3120
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0098
+min = 0.0099
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0063
+min = 0.0065

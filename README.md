@@ -13,16 +13,16 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 
 Both levels say SIGNOFF PASS, each on its own database: the tile on the RTL of the column stages (txdfe_tile-6, and
 again on the tile the top uses, txdfe_tile-8 and txdfe_tile-9; runs/2026-12-22-rebuild-r2.rst) and the top built on
-it (txdfe_top-6, recorded in runs/signoff.csv), after three rounds of its ECO over the whole die
-(runs/2026-12-23-top-eco-whole.rst). Both levels are also recovered to their Vt mix and signed off as recovered, the
-top on the recovered tile's views (txdfe_tile_leakage-3, and txdfe_top_leakage-1 on the recovered eco-route-10;
-runs/2026-12-23-top-eco-round4.rst), and the hand-off views build from them. The RTL was changed after its freeze for
-the top's timing (see RTL freeze). The design is not yet signed off as a whole. The signed-off top misses the
-specification's insertion delay over both levels by 1.2 ps (591.2 ps against 590). A fourth ECO round that trims the
-tile taps brings it to 580.9 ps (eco-route-11), but the detailed route of that round left two pins over the slew
-limit (txdfe_top-7), and a fifth round of repair did not mend them (txdfe_top-8p). `make signoff` from a clean checkout has not been run, and our own
-checks still fail on the plan's split of the clock tree between the levels. The figures below name the run that made
-them.
+it after five rounds of its ECO over the whole die (txdfe_top-8 on eco-route-13, recorded in runs/signoff.csv;
+runs/2026-12-23-top-eco-round5.rst). The fourth round trims the tile taps, and the fifth routes again, inside their
+pins' box, the two nets that the fourth round's route had sent round tile 0. Both levels are also recovered to their
+Vt mix and signed off as recovered, the top on the recovered tile's views (txdfe_tile_leakage-3 and
+txdfe_top_leakage-2 on the recovered eco-route-13), and the hand-off views build from them. The RTL was changed after
+its freeze for the top's timing (see RTL freeze). Insertion over both levels is 589.9 ps against the specification's
+590 ps, a margin of 0.1 ps, because the fifth round's slew repeater on tile 0's clock pin made that tap the latest.
+The design is not yet signed off as a whole: `make signoff` from a clean checkout (eeb3ccf, with the release bars) is
+running and has not finished, and our own checks still fail on the plan's split of the clock tree between the levels.
+The figures below name the run that made them.
 
 ## Targets and results
 
@@ -34,6 +34,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0) |
 | | | top after global routing and the hold sessions, flow's estimate: +3.7 ps at SS | top-route-12 (cbbff9e) |
 | | | top after three rounds of its ECO: +9.9 ps at SS (signed off) | txdfe_top-6 on eco-route-10 (cfe1675) |
+| | | top after a fifth round that routes two detoured nets again: +10.0 ps at SS (signed off) | txdfe_top-8 on eco-route-13 (f488be6) |
 | | | top after a fourth round that trims the tile taps: +9.8 ps at SS; that run fails electrical on two pins | txdfe_top-7 on eco-route-11 (0e58437) |
 | | | top after two rounds of its ECO: -9.7 ps at SS on two endpoints (radio 1's `read_data[20]` into `u_cross.answer[20]`, behind a hold buffer); +1.1 ps after the first round | txdfe_top-5 on eco-route-9 (9fe24aa); txdfe_top-4p on eco-route-8 |
 | | | top as routed, before its ECO: -7.5 ps at SS on one endpoint (radio 1's SRAM read data into `u_cross.answer[7]`) | txdfe_top-2 on top-route-12 |
@@ -42,24 +43,29 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | hold at SS and FF | >= 0 | tile +9.9 ps (signed off) | txdfe_tile-6 |
 | | | top after global routing, each corner in a session of its own: +10.3 ps at SS, +10.0 ps at TT, +10.1 ps at FF (margin 10 ps) | top-route-12 |
 | | | top after three rounds of its ECO: +6.3 ps, the worst corner's (signed off) | txdfe_top-6 on eco-route-10 |
+| | | top after the fifth round: +6.6 ps, the worst corner's (FF; signed off) | txdfe_top-8 on eco-route-13 |
 | | | top after the fourth round: +6.2 ps, the worst corner's | txdfe_top-7 on eco-route-11 |
 | | | top after two rounds of its ECO: +6.4 ps, the worst corner's | txdfe_top-5 on eco-route-9 |
 | | | top as routed, before its ECO: -0.4 ps at SS, -10.0 ps at TT, -17.0 ps at FF (157 endpoints, scan and modem inputs into the port-in strip) | txdfe_top-2 on top-route-12 |
 | | | top as routed before: -38.0 ps at SS, -36.6 ps at FF on modem input registers | txdfe_top-1 (b707704) |
-| clock-pin slew at TT, port skew | 60 ps; 46.9 ps (5% of the period) | top after its ECO: 54.7 ps; port skew 38.2 ps at SS; before it 120.9 ps on 23 pins | txdfe_top-6 on eco-route-10, txdfe_top-5 on eco-route-9; txdfe_top-2 |
+| clock-pin slew at TT, port skew | 60 ps; 46.9 ps (5% of the period) | top after five ECO rounds: 54.8 ps; port skew 38.5 ps at SS | txdfe_top-8 on eco-route-13 |
+| | | top after its ECO: 54.7 ps; port skew 38.2 ps at SS; before it 120.9 ps on 23 pins | txdfe_top-6 on eco-route-10, txdfe_top-5 on eco-route-9; txdfe_top-2 |
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s, checked by the bench itself in every CI run | bench `workload` in txdfe_tile-6 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` in txdfe_tile-6 |
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 15.8% SLVT, 79.4% RVT of 39,977 cells, 84.05 uW at TT | vt-leakage on txdfe_tile-6 |
+| | | top after five ECO rounds and leakage recovery: 9.7% to 3.7% SLVT, 95.0% RVT of 22,936 cells, TT leakage 304.81 to 287.09 uW; whole block 15.6% to 5.6% SLVT and 1.650 to 1.026 mW | vt-report on the recovered eco-route-13 (top-leakage-r7j) and the recovered tile of tile-route-4 |
 | | | rebuilt tile after leakage recovery: 15.8% to 5.7% SLVT, 88.1% RVT, TT leakage 84.05 to 46.17 uW, power 14.98 to 14.72 mW (signed off) | txdfe_tile_leakage-2 (tile RTL of 92336ca) |
 | | | tile of b707704 after leakage recovery: 19.5% to 4.3% SLVT, TT leakage 98.2 to 41.3 uW (signed off) | txdfe_tile_leakage-1 (b707704 with ab8676c's scripts) |
 | | | top after leakage recovery: 9.8% to 3.8% SLVT, 94.9% RVT of 22,731 cells, TT leakage 304.97 to 287.23 uW, power 272.00 to 267.84 mW; whole block 15.6% to 5.6% SLVT and 1.650 to 1.026 mW (signed off) | txdfe_top_leakage-1 and vt-report on the recovered eco-route-10 (5f1789d), recovered tile of tile-route-4 (txdfe_tile_leakage-3) |
-| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 580.9 ps, skew 72.1 ps at SS after the fourth round's tap trim (414.2 and 58.8 ps at FF) | flat-timing on txdfe_top-7 (eco-route-11) |
-| | | 591.2 ps, skew 82.3 ps at SS on the signed-off top with its signed-off tile (416.6 and 62.7 ps at FF) | flat-timing on txdfe_top-6 (eco-route-10) |
+| insertion delay and skew | <= 590 ps, <= 100 ps over both levels | 589.9 ps, skew 81.0 ps at SS on the signed-off top with its signed-off tile (416.4 and 61.1 ps at FF); tile 0's tap is the latest after the fifth round's slew repeater | flat-timing on txdfe_top-8 (eco-route-13) |
+| | | 580.9 ps, skew 72.1 ps at SS after the fourth round's tap trim (414.2 and 58.8 ps at FF) | flat-timing on txdfe_top-7 (eco-route-11) |
+| | | 591.2 ps, skew 82.3 ps at SS on the third round's top with the signed-off tile (416.6 and 62.7 ps at FF) | flat-timing on txdfe_top-6 (eco-route-10) |
 | | | 586.6 ps, skew 77.7 ps at SS (the top after two ECO rounds with its signed-off tile) | flat-timing on txdfe_top-5 (eco-route-9) |
 | | | 578.0 ps, skew 92.3 ps at SS (routed top of b707704 with its signed-off tile) | flat-timing on top-route-6 |
 | tile's share of the tree | 230 ps, 40 ps skew (the plan's split) | 207.9 to 248.6 ps, mean 232.2 ps, skew 40.7 ps at SS (34.2 ps at FF) | clock-tile on txdfe_tile-6 |
-| top's share of the tree | 330 ps, 20 ps between tiles | 334.5 ps, 10.9 ps between tiles after the tap trim; tile trees there to 250.3 ps | flat-timing on txdfe_top-7 (eco-route-11) |
-| | | 348.8 ps, 10.3 ps between tiles on the signed-off top | flat-timing on txdfe_top-6 (eco-route-10) |
+| top's share of the tree | 330 ps, 20 ps between tiles | 344.9 ps, 21.3 ps between tiles on the signed-off top; tile trees there to 246.0 ps | flat-timing on txdfe_top-8 (eco-route-13) |
+| | | 334.5 ps, 10.9 ps between tiles after the tap trim; tile trees there to 250.3 ps | flat-timing on txdfe_top-7 (eco-route-11) |
+| | | 348.8 ps, 10.3 ps between tiles on the third round's top | flat-timing on txdfe_top-6 (eco-route-10) |
 | | | 344.3 ps, 19.7 ps between tiles, after the ECO's tap balance and slew repeaters | flat-timing on txdfe_top-5 (eco-route-9) |
 | | | 326.3 ps, 51.9 ps between tiles as routed; 14.7 ps at global route on the same tree | flat-timing on top-route-6; top-grt-balance-trial |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile 0.23% VDD, 0.26% VSS | txdfe_tile-ir (tile of b707704); ir passes in txdfe_tile-6 |
@@ -77,10 +83,17 @@ Our own checks (`make own-checks`), each also shown failing on a bad input:
 
 | check | database | result |
 |---|---|---|
+| scan shift, tile | recovered tile of tile-route-4 (tile-leakage-r3) with the chains of tile-route-4 | pass: chains of 2,106 and 2,105 flops, 4,276 shift cycles (scan-checks-r7j) |
+| scan shift, top | recovered top of eco-route-13 (top-leakage-r7j), recovered tile in every copy | pass: 18 chains, 71,708 flops through all 16 tiles, 9,092 shift cycles (scan-checks-r7j) |
+| four-state reset, both levels | the same recovered databases | pass: `lane_out` and `stream_error` known and zero; DAC lanes zero from the 6th cycle, APB outputs known from the 3rd `pclk` cycle (scan-checks-r7j) |
+| flat timing | signed-off tile (txdfe_tile-8) in all 16 copies, the signed-off top after five ECO rounds (txdfe_top-8, eco-route-13) with its extraction | setup +6.2 ps at SS and +250.7 ps at FF, hold +37.2 ps at SS and +9.9 ps at FF; fails on its clock part (next row) |
+| insertion and skew | same | pass on the specification's limits: 589.9 ps and 81.0 ps at SS (416.4 and 61.1 ps at FF); fail on the plan's split at SS: top tree 344.9 ps against 330 with 21.3 ps between tiles against 20, tile trees up to 246.0 ps against 230 with 40.6 ps of skew, port strips 44.2 ps, loaders 36.5 ps and column stages 49.1 ps from the tile flops' mean against 30; every budget passes at FF |
+| Vt mix and TT leakage before and after recovery | tile of tile-route-4 and its recovery (tile-leakage-r3); eco-route-13 and its recovery (top-leakage-r7j) | pass: tile 15.8% to 5.7% SLVT, 84.05 to 46.17 uW; top 9.7% to 3.7% SLVT, 304.81 to 287.09 uW; whole block 15.6% to 5.6% SLVT, 1.650 to 1.026 mW (vt-report-r7j) |
+| detour check of the fifth ECO round | eco-route-10; eco-route-11 | tests/cases/top_detour_fails.tcl on eco-route-10: an open net and a net under a rule with no allowance fail, a direct net passes; on eco-route-11 the check fails on its two detoured nets |
 | scan shift, tile | tile of tile-route-4 (txdfe_tile-8) | pass: chains of 2,106 and 2,105 flops, every bit at its cycle and polarity, 4,276 shift cycles (scan-checks-r7g) |
-| scan shift, top | signed-off top (eco-route-10, txdfe_top-6), tile of tile-route-4 in every copy | pass: 18 chains of 516 to 4,514 flops (tiles included) through all 16 tiles, 71,708 flops, 9,092 shift cycles (scan-checks-r7g) |
+| scan shift, top | third round's top (eco-route-10, txdfe_top-6), tile of tile-route-4 in every copy | pass: 18 chains of 516 to 4,514 flops (tiles included) through all 16 tiles, 71,708 flops, 9,092 shift cycles (scan-checks-r7g) |
 | four-state reset, tile | tile of tile-route-4 | pass: `lane_out` and `stream_error` known and zero (scan-checks-r7g) |
-| four-state reset, top | signed-off top (eco-route-10), tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle (scan-checks-r7g) |
+| four-state reset, top | third round's top (eco-route-10), tile netlist in every copy | pass: DAC lanes zero from the 6th cycle after `rst_n` falls, APB outputs known from the 3rd `pclk` cycle (scan-checks-r7g) |
 | flat timing | signed-off tile (txdfe_tile-8) in all 16 copies, the top after the fourth ECO round (txdfe_top-7, eco-route-11) with its extraction | setup +6.2 ps at SS, hold +35.1 ps at SS and +8.0 ps at FF; fails on its clock part (next row) |
 | insertion and skew | same | pass on the specification's limits: 580.9 ps and 72.1 ps at SS (414.2 and 58.8 ps at FF); fail on the plan's split at SS: top tree 334.5 ps against 330 with 10.9 ps between tiles, tile trees up to 250.3 ps against 230 with 40.6 ps of skew, port strips 43.7 ps, loaders 36.0 ps and column stages 48.6 ps from the tile flops' mean against 30; every budget passes at FF |
 | flat timing | signed-off tile (txdfe_tile-8) in all 16 copies, the signed-off top (txdfe_top-6, after three ECO rounds) with its extraction | setup +6.2 ps at SS and +250.4 ps at FF, hold +39.2 ps at SS and +10.4 ps at FF (the FF minimum across a tile boundary); fails on its clock part (next row) |
@@ -115,24 +128,27 @@ Closed:
   rebuilt, txdfe_top-ir-2).
 * The top of b707704 from RTL to GDS, routed clean (top-route-6), with its `signoff run` in full (txdfe_top-1).
 * The top on the RTL of the column stages, signed off: SIGNOFF PASS with 29 checks in both modes at every corner
-  (txdfe_top-6, recorded), after three rounds of its ECO over the whole die: setup +9.9 ps at SS, hold +6.3 ps,
-  clock-pin slew 54.7 ps at TT, port skew 38.2 ps at SS, IR drop 1.22% and 1.46%, power 272.0 mW, no routing marker.
+  (txdfe_top-8, recorded), after five rounds of its ECO over the whole die: setup +10.0 ps at SS, hold +6.6 ps,
+  clock-pin slew 54.8 ps at TT, port skew 38.5 ps at SS, IR drop 1.22% and 1.46%, power 272.00 mW, no routing marker
+  (runs/2026-12-23-top-eco-round5.rst). The third round's top signed off before (txdfe_top-6).
 * Our own checks: scan shift simulation of every chain, the four-state reset check in Icarus, flat timing, insertion
   delay and skew, Vt mix and leakage before and after recovery, and utilization, each shown failing on a bad input.
 * The integration notes (doc/integration.rst) and the model's hand-off note (model/README.rst).
 
 Open (signoff/pending lists each miss with its figure):
 
-* The top's ECO now runs four rounds over the whole die, and the signed-off database was made round by round on one
+* The top's ECO runs five rounds over the whole die, and the signed-off database was made round by round on one
   copy of top-route-12 as the scripts changed (the records name each round's commit). The fourth round
   (flow/scripts/top_tap_trim.tcl) takes out the tap padding that the later rounds' slew repeaters made needless, and
-  brings the insertion over both levels from 591.2 to 580.9 ps. Its detailed route took two short west-end nets round
-  a 47 fF detour, whose pins then saw 0.92 and 0.82 ns of slew against 0.32 ns (txdfe_top-7, SIGNOFF FAIL on
-  electrical alone). The fifth round (eco-route-12) resized one driver on placement estimates and routed 11 nets
-  again, but the two nets kept their detour (47.2 and 42.0 fF) and their slew (0.95 and 0.82 ns, txdfe_top-8p): the
-  slew is the wire's resistance, 215 ps at the driver and 948 ps at the far end. That round was dropped from the
-  Makefile, whose `top-final` runs the four rounds, but not yet from a clean checkout, and `make signoff` as a whole
-  has not been run.
+  brought the insertion over both levels from 591.2 to 580.9 ps, but its route sent two short west-end nets round
+  tile 0 (449.8 and 436.6 um for 37 um), whose far ends then saw 0.92 and 0.82 ns of slew (txdfe_top-7). The fifth
+  round (flow/scripts/top_detour.tcl) routes such nets again inside their pins' box (46.6 and 41.6 um on
+  eco-route-13), and as every round it put a repeater on the clock pins over the flow's slew limit at TT. The one it
+  found was tile 0's clk pin, which had lost its only delay buffer to the tap trim; the repeater made that tap the
+  latest, and the insertion reads 589.9 ps, 0.1 ps inside the limit. A tap trim that keeps each pin within the slew
+  limit, or a sixth round that trims the other taps round tile 0, was not run. `make signoff` from a clean checkout
+  at eeb3ccf is running; its first start was stopped by the kernel's out-of-memory killer in the top's first ECO
+  round, beside other runs, and it was resumed from its finished stages. Its result is not yet in.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
@@ -153,10 +169,11 @@ Open (signoff/pending lists each miss with its figure):
   (flow/scripts/top_port_window.tcl), the tile taps, then repair. The flow's hold sessions at global route read the
   port strip's short data paths about 26 ps slower than extracted (the nets' capacitance 1.8 times as much), which is
   why hold there is repaired on the extraction.
-* The top's clock tree as routed. After the tap trim (eco-route-11) the taps lie 10.9 ps apart and the top's tree
-  reads 334.5 ps at SS against its 330 ps share; the port strips, loaders and column stages lie up to 43.7, 36.0 and
-  48.6 ps from the tile flops' mean against 30. Every one of these budgets passes at FF. Before the trim the third
-  round's tap padding and the slew repeaters had moved the taps to 348.8 ps (eco-route-10).
+* The top's clock tree as routed. On eco-route-13 the taps lie 21.3 ps apart against 20 and the top's tree reads
+  344.9 ps at SS against its 330 ps share; the port strips, loaders and column stages lie up to 44.2, 36.5 and
+  49.1 ps from the tile flops' mean against 30. Every one of these budgets passes at FF. After the tap trim alone
+  (eco-route-11) the taps were 10.9 ps apart and the tree 334.5 ps; before it the third round's tap padding and the
+  slew repeaters had moved the taps to 348.8 ps (eco-route-10).
 * The tile's own tree at SS: 248.6 ps against its 230 ps share and 40.7 ps of skew against 40 (txdfe_tile-6).
   The tile rebuilt from a clean build folder (tile-route-3) repeats tile-route-2's routing pass for pass, and its
   abstract's slow session reads the tree at 211.5 to 254.3 ps, mean 238.0 ps.
