@@ -76,8 +76,9 @@ Runs
        81.0 ps at SS (416.4 and 61.1 ps at FF). The check fails on the plan's split at SS, below.
    * - top-leakage-r7j (4 threads, 5 min)
      - on the recovered tile's views: 6,803 cells changed, 15 taken back in the check.
-   * - txdfe_top_leakage-2 on top-leakage-r7j (-j6, --record)
-     - see below.
+   * - txdfe_top_leakage-2 on top-leakage-r7j (-j6, 67 min, --record)
+     - SIGNOFF PASS with 30 checks, frozen, goals and levels among them: power 267.85 mW against 272.00, the top's
+       leakage 0.291 mW against 0.3120, setup +10.0 ps and hold +10.2 ps against +9.9 and +6.5 ps.
    * - vt-report-r7j, views-r7j, scan-shift-r7j, x-check-r7j
      - Vt report PASS (below); views of both levels written; the tile's 2 chains and the top's 18 chains of 71,708
        flops shift every bit; four-state reset passes at both levels and each check fails on its bad input.
@@ -138,7 +139,9 @@ The recovery of eco-route-13 (top-leakage-r7j) reads the recovered tile's views 
 
 The goals of signoff/txdfe_top_leakage.toml now come from txdfe_top-8: power at most 272.00 mW and the top's leakage
 at most 0.3120 mW, below the closed top's 272.003 and 0.3121 mW, and setup and hold no worse than +9.9 and +6.5 ps
-(txdfe_top-8's +10.0 and +6.6 ps, each taken 0.1 ps down).
+(txdfe_top-8's +10.0 and +6.6 ps, each taken 0.1 ps down). Its recorded sign-off (txdfe_top_leakage-2) passes every
+goal, so the full hierarchy of the recovered tile and the recovered fifth-round top signs off from one set of
+databases.
 
 Vt mix and TT leakage (make vt-report on tile-route-4 and eco-route-13, before and after):
 

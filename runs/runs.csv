@@ -112,3 +112,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-vt-report-r7j,2026-12-23,both,vt,,,,,,,,tile-leakage-r3 and top-leakage-r7j,make vt-report: tile SLVT 15.8 to 5.7% and 84.05 to 46.17 uW; top 9.7 to 3.7% and 304.81 to 287.09 uW; block 15.6 to 5.6% and 1.650 to 1.026 mW at TT; PASS
 2026-12-23-views-r7j,2026-12-23,both,views,,,,,,,,eeb3ccf on tile-leakage-r3 and top-leakage-r7j,make views-collect: both levels' views with the Vt report and SHA256SUMS in build/flow/views
 2026-12-23-scan-checks-r7j,2026-12-23,txdfe_top,scan,,,,,,,,top-leakage-r7j with tile-leakage-r3,make scan-shift and x-check: tile 2 chains and top 18 chains of 71708 flops shift every bit; four-state reset passes at both levels; fail cases fail as they should
+2026-12-23-signoff-txdfe_top_leakage-2,2026-12-23,txdfe_top,signoff,10.0,,10.2,,0,3462,12905,top-leakage-r7j with tile-leakage-r3 (goals of af0fa59),full run with --record at -j6 (67 min): SIGNOFF PASS with 30 checks (frozen goals levels drc lvs ir among them); power 267.85 mW below 272.00 and top leakage 0.291 mW below 0.3120 with setup +10.0 and hold +10.2 ps no worse than txdfe_top-8; figures written to runs/signoff.csv

@@ -49,17 +49,17 @@ txdfe_top,wire_length_um,634065
 txdfe_top_leakage,bench_chain_output_msps,3200
 txdfe_top_leakage,bench_latency_cycles,17
 txdfe_top_leakage,bench_latency_spread_cycles,0
-txdfe_top_leakage,cell_area_um2,3448.24
+txdfe_top_leakage,cell_area_um2,3462.59
 txdfe_top_leakage,core_area_um2,212196
 txdfe_top_leakage,die_area_um2,214705
 txdfe_top_leakage,excepted_endpoints,2918
 txdfe_top_leakage,exceptions,12
-txdfe_top_leakage,hold_slack_ns,0.00968
+txdfe_top_leakage,hold_slack_ns,0.010211
 txdfe_top_leakage,max_delays_ns,5.9375
 txdfe_top_leakage,multicycles,3
 txdfe_top_leakage,period_ns,0.9375
-txdfe_top_leakage,power_mw,267.842
-txdfe_top_leakage,setup_slack_ns,0.009875
+txdfe_top_leakage,power_mw,267.849
+txdfe_top_leakage,setup_slack_ns,0.009999
 txdfe_top_leakage,synth_cells,12905
 txdfe_top_leakage,timed_endpoints,23134
-txdfe_top_leakage,wire_length_um,633922
+txdfe_top_leakage,wire_length_um,634065

@@ -53,7 +53,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | output rate per chain | 3,200 MS/s | 3,200.0 MS/s, checked by the bench itself in every CI run | bench `workload` in txdfe_tile-6 |
 | latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles at most, spread 0 (14 to 17 by strobe phase) | bench `workload`, `patterns` in txdfe_tile-6 |
 | Vt mix, each level | SLVT <= 28%, RVT >= 30% | tile 15.8% SLVT, 79.4% RVT of 39,977 cells, 84.05 uW at TT | vt-leakage on txdfe_tile-6 |
-| | | top after five ECO rounds and leakage recovery: 9.7% to 3.7% SLVT, 95.0% RVT of 22,936 cells, TT leakage 304.81 to 287.09 uW; whole block 15.6% to 5.6% SLVT and 1.650 to 1.026 mW | vt-report on the recovered eco-route-13 (top-leakage-r7j) and the recovered tile of tile-route-4 |
+| | | top after five ECO rounds and leakage recovery: 9.7% to 3.7% SLVT, 95.0% RVT of 22,936 cells, TT leakage 304.81 to 287.09 uW, power 272.00 to 267.85 mW; whole block 15.6% to 5.6% SLVT and 1.650 to 1.026 mW (signed off) | txdfe_top_leakage-2 and vt-report on the recovered eco-route-13 (top-leakage-r7j), recovered tile of tile-route-4 (txdfe_tile_leakage-3) |
 | | | rebuilt tile after leakage recovery: 15.8% to 5.7% SLVT, 88.1% RVT, TT leakage 84.05 to 46.17 uW, power 14.98 to 14.72 mW (signed off) | txdfe_tile_leakage-2 (tile RTL of 92336ca) |
 | | | tile of b707704 after leakage recovery: 19.5% to 4.3% SLVT, TT leakage 98.2 to 41.3 uW (signed off) | txdfe_tile_leakage-1 (b707704 with ab8676c's scripts) |
 | | | top after leakage recovery: 9.8% to 3.8% SLVT, 94.9% RVT of 22,731 cells, TT leakage 304.97 to 287.23 uW, power 272.00 to 267.84 mW; whole block 15.6% to 5.6% SLVT and 1.650 to 1.026 mW (signed off) | txdfe_top_leakage-1 and vt-report on the recovered eco-route-10 (5f1789d), recovered tile of tile-route-4 (txdfe_tile_leakage-3) |
@@ -179,8 +179,9 @@ Open (signoff/pending lists each miss with its figure):
   abstract's slow session reads the tree at 211.5 to 254.3 ps, mean 238.0 ps.
 * Leakage recovery runs on the closed databases as an ECO stage of its own at each level (`make tile-leakage`,
   `make top-leakage`), with its own sign-off configuration. Both recovered levels are signed off on the tile of
-  tile-route-4 and the top of eco-route-10 (txdfe_tile_leakage-3, txdfe_top_leakage-1). The recovery of the final top
-  waits for the fifth ECO round.
+  tile-route-4 and the top of eco-route-13 (txdfe_tile_leakage-3, txdfe_top_leakage-2), and before on the top of
+  eco-route-10 (txdfe_top_leakage-1). txdfe_tile_leakage-3 is not recorded; its figures equal the recorded
+  txdfe_tile_leakage-2.
 
 ## RTL freeze
 
