@@ -22,13 +22,13 @@ POINT_OPS = (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT)
 def segments(wire):
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
-    layer, previous, found = None, None, []
+    previous, found = None, []
     while True:
         op = decoder.next()
         if op == odb.dbWireDecoder.END_DECODE:
             return found
         if op in PATH_OPS:
-            layer, previous = decoder.getLayer().getName(), None
+            previous = None
         elif op in POINT_OPS:
             point = decoder.getPoint()[:2]
             layer = decoder.getLayer().getName()

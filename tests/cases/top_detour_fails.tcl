@@ -5,8 +5,9 @@
 # 1. A routed net whose wires are taken away counts as open and fails the check.
 # 2. With no allowance over the half-perimeter (factor 0.5, no extra), a routed
 #    net of some length counts as detoured and fails the check.
-# 3. Under the rule as set, a net of the finder's own list passes only if the
-#    route made it direct, so a net the finder did not list is checked: it passes.
+# 3. Under the rule as set, a routed net that the rule does not call detoured
+#    passes the check. This case is weak: it shows only that the check and the
+#    rule agree on a net picked by the rule; cases 1 and 2 carry the failures.
 # The script exits with an error unless all three come out so.
 
 read_db $::env(DETOUR_DB)
