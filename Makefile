@@ -240,7 +240,8 @@ $(eval $(call eco_round,7_eco_3,7_eco_2,7_7_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO
 # repaired as in the third round.
 $(eval $(call eco_round,7_eco_4,7_eco_3,7_10_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1 ECO_DELAY_CELLS= TOP_TAP_BALANCE=0 TOP_TAP_TRIM=1,flow/scripts/top_tap_trim.tcl))
 
-# The fifth round repairs nothing: it routes again, inside their pins' box, the
+# The fifth round repairs no timing (ECO_REPAIR = 0), though like every round it
+# puts repeaters on clock pins over the slew limit at TT: it routes again, inside their pins' box, the
 # nets that the fourth round's route sent far round (top_detour.tcl). On
 # eco-route-11 two short nets at the mouth of the middle channel ran round the
 # north row of tiles (449.8 and 436.6 um for 36.7 and 37.0 um of half-perimeter)

@@ -9,11 +9,18 @@
 # the top's runs read the tile's, so the tile goes first, and a failing run does
 # not stop the rest. The target fails unless every run says SIGNOFF PASS and
 # every own check passes.
+#
+# The tile is built and recovered alone; its two runs then go beside the top's
+# flow (TILE_SIGNOFF_CORES each, one after the other), and the top's two runs
+# beside each other once the top is closed and recovered. Each stage is built
+# by one make only: the runs of a phase read what the phase before built.
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 SIGNOFF_RUNS := txdfe_tile txdfe_tile_leakage txdfe_top txdfe_top_leakage
+TILE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 
-.PHONY: signoff signoff-verdicts own-checks $(addprefix signoff-,$(SIGNOFF_RUNS))
+.PHONY: signoff signoff-verdicts own-checks signoff-tile-runs signoff-top-leakage-run \
+	$(addprefix signoff-,$(SIGNOFF_RUNS)) $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # signoff_run NAME: the run's log keeps its last lines on the console.
 # SIGNOFF_FLAGS = --release applies the release bars to every run.
@@ -22,6 +29,7 @@ signoff_run = mkdir -p $(SIGNOFF_LOGS) && \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	status=$$?; tail -40 $(SIGNOFF_LOGS)/$(1).log; exit $$status
 
+# signoff-NAME builds what the run reads and runs it; signoff-run-NAME only runs it.
 signoff-txdfe_tile: tile-abstract
 	$(call signoff_run,txdfe_tile)
 
@@ -33,6 +41,17 @@ signoff-txdfe_top: top-final
 
 signoff-txdfe_top_leakage: top-leakage
 	$(call signoff_run,txdfe_top_leakage)
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	$(call signoff_run,$*)
+
+signoff-tile-runs:
+	-$(MAKE) --no-print-directory signoff-run-txdfe_tile SIGNOFF_CORES=$(TILE_SIGNOFF_CORES)
+	-$(MAKE) --no-print-directory signoff-run-txdfe_tile_leakage SIGNOFF_CORES=$(TILE_SIGNOFF_CORES)
+
+signoff-top-leakage-run:
+	$(MAKE) --no-print-directory top-leakage
+	$(MAKE) --no-print-directory signoff-run-txdfe_top_leakage
 
 signoff-verdicts:
 	for run in $(SIGNOFF_RUNS); do \
@@ -50,9 +69,9 @@ own-checks:
 		STA_TILE_SIGNOFF=$(SIGNOFF_OUT)/txdfe_tile_leakage STA_TOP_SIGNOFF=$(SIGNOFF_OUT)/txdfe_top_leakage \
 		STA_TILE_RESULTS=$(LEAK_RESULTS) STA_TOP_RESULTS=$(TOP_LEAK_RESULTS)
 
-signoff: views
-	-$(MAKE) --no-print-directory signoff-txdfe_tile
-	-$(MAKE) --no-print-directory signoff-txdfe_tile_leakage
-	-$(MAKE) --no-print-directory signoff-txdfe_top
-	-$(MAKE) --no-print-directory signoff-txdfe_top_leakage
+signoff:
+	$(MAKE) --no-print-directory tile-abstract tile-leakage
+	-$(MAKE) --no-print-directory -k -j2 signoff-tile-runs top-final
+	-$(MAKE) --no-print-directory -k -j2 signoff-run-txdfe_top signoff-top-leakage-run
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k own-checks signoff-verdicts

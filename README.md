@@ -267,9 +267,11 @@ Other targets:
 * `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the closed and the recovered
   tile and then on the closed and the recovered top (signoff/txdfe_tile.toml, txdfe_tile_leakage.toml,
   txdfe_top.toml, txdfe_top_leakage.toml), in every mode and corner, then our own checks on the recovered databases
-  (`make own-checks`), and fails unless all four runs say SIGNOFF PASS and every check passes. It takes several hours
-  on 8 cores. `make -k` shows every result. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
-  every run.
+  (`make own-checks`), and fails unless all four runs say SIGNOFF PASS and every check passes. The tile is built and
+  recovered first; its two runs then go beside the top's flow (`TILE_SIGNOFF_CORES` each), and the top's two runs
+  beside each other (`SIGNOFF_CORES` each). It takes about ten hours on 11 flow cores, most of it in the top's five
+  ECO rounds. `make -k` shows every result. `make signoff SIGNOFF_FLAGS="--release --record"` applies the release
+  bars to every run and writes its figures to runs/signoff.csv.
 * `make tile-leakage` recovers leakage on the closed tile (variant `leak`, from `LEAK_SOURCE`; each corner's
   parasitics link to the flow's own extraction, which equals sign-off's), `make top-leakage` does the same at the top
   on the recovered tile, and `make vt-report` gives each level's and the whole block's Vt mix and TT leakage before
