@@ -2,6 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
 BUILD := $(CURDIR)/build/flow
 NUM_CORES ?= 8
+# The tile's own thread count: its routes repeat exactly only at a fixed count,
+# and the signed-off tile (tile-route-3 and tile-route-4) was built on 8.
+TILE_NUM_CORES ?= $(NUM_CORES)
 VARIANT ?= base
 
 # Rebuilds follow the content of the flow's inputs, not their dates (see
@@ -40,7 +43,7 @@ TILE_WORK := $(BUILD)/txdfe_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/txdfe_tile/$(VARIANT)
 TILE_FLOORPLAN_MK := $(TILE_WORK)/floorplan_$(VARIANT).mk
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(TILE_WORK) \
-	FLOW_VARIANT=$(VARIANT) TILE_FLOORPLAN_MK=$(TILE_FLOORPLAN_MK)
+	FLOW_VARIANT=$(VARIANT) TILE_FLOORPLAN_MK=$(TILE_FLOORPLAN_MK) NUM_CORES=$(TILE_NUM_CORES)
 
 .PHONY: tile-synth tile-size tile-floorplan tile-place tile-place-check tile-cts tile-route \
 	tile-final tile-abstract tile-picture tile-final-picture

@@ -13,7 +13,7 @@ LEAK_SOURCE ?= $(TILE_RESULTS)
 LEAK_RESULTS := $(TILE_WORK)/results/asap7/txdfe_tile/$(LEAK_VARIANT)
 LEAK_PARASITICS ?= $(LEAK_RESULTS)/parasitics
 LEAK_TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(TILE_WORK) \
-	FLOW_VARIANT=$(LEAK_VARIANT) TILE_FLOORPLAN_MK=$(TILE_FLOORPLAN_MK)
+	FLOW_VARIANT=$(LEAK_VARIANT) TILE_FLOORPLAN_MK=$(TILE_FLOORPLAN_MK) NUM_CORES=$(TILE_NUM_CORES)
 LEAK_VIEWS := $(foreach corner,slow typ fast,$(LEAK_RESULTS)/txdfe_tile_$(corner).lib)
 
 # leak_spef SOURCE FOLDER: each corner's name for the one extraction.

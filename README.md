@@ -269,8 +269,9 @@ Other targets:
   txdfe_top.toml, txdfe_top_leakage.toml), in every mode and corner, then our own checks on the recovered databases
   (`make own-checks`), and fails unless all four runs say SIGNOFF PASS and every check passes. The tile is built and
   recovered first; its two runs then go beside the top's flow (`TILE_SIGNOFF_CORES` each), and the top's two runs
-  beside each other (`SIGNOFF_CORES` each). It takes about ten hours on 11 flow cores, most of it in the top's five
-  ECO rounds. `make -k` shows every result. `make signoff SIGNOFF_FLAGS="--release --record"` applies the release
+  beside each other (`SIGNOFF_CORES` each). It takes about ten hours with the top's flow on 11 cores, most of it in
+  the top's five ECO rounds; `TILE_NUM_CORES` sets the tile's own count, since a route repeats exactly only at a
+  fixed count and the signed-off tile was built on 8. `make -k` shows every result. `make signoff SIGNOFF_FLAGS="--release --record"` applies the release
   bars to every run and writes its figures to runs/signoff.csv.
 * `make tile-leakage` recovers leakage on the closed tile (variant `leak`, from `LEAK_SOURCE`; each corner's
   parasitics link to the flow's own extraction, which equals sign-off's), `make top-leakage` does the same at the top
