@@ -62,10 +62,13 @@ signoff-verdicts:
 # utilization and the tile's tree on the recovered databases and what their
 # sign-off runs wrote; the Vt mix and leakage before and after recovery; and
 # each check once on its bad input. The scan chains are those stitched in the
-# closed flow, which the recovery keeps.
+# closed flow, which the recovery keeps: their stitch reports are read from the
+# closed databases' report folders (LEAK_SOURCE, TOP_LEAK_SOURCE), whatever VARIANT is.
 own-checks:
 	$(MAKE) --no-print-directory -k scan-checks sta-checks sta-checks-fails vt-report \
 		SCAN_TILE_DB=$(LEAK_RESULTS)/6_final.odb SCAN_TOP_DB=$(TOP_LEAK_RESULTS)/6_final.odb \
+		SCAN_TILE_REPORT=$(subst /results/,/reports/,$(LEAK_SOURCE))/scan_chains.txt \
+		SCAN_TOP_REPORT=$(subst /results/,/reports/,$(TOP_LEAK_SOURCE))/scan_chains.txt \
 		STA_TILE_SIGNOFF=$(SIGNOFF_OUT)/txdfe_tile_leakage STA_TOP_SIGNOFF=$(SIGNOFF_OUT)/txdfe_top_leakage \
 		STA_TILE_RESULTS=$(LEAK_RESULTS) STA_TOP_RESULTS=$(TOP_LEAK_RESULTS)
 
