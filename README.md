@@ -271,8 +271,9 @@ Other targets:
   recovered first; its two runs then go beside the top's flow (`TILE_SIGNOFF_CORES` each), and the top's two runs
   beside each other (`SIGNOFF_CORES` each). It takes about ten hours with the top's flow on 11 cores, most of it in
   the top's five ECO rounds; `TILE_NUM_CORES` sets the tile's own count, since a route repeats exactly only at a
-  fixed count and the signed-off tile was built on 8. `make -k` shows every result. `make signoff SIGNOFF_FLAGS="--release --record"` applies the release
-  bars to every run and writes its figures to runs/signoff.csv.
+  fixed count and the signed-off tile was built on 8. `make -k` shows every result. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to every
+  run; a release run compares its figures with runs/signoff.csv and cannot write them (`--record` with `--release`
+  is refused), so the record is written by a run of its own.
 * `make tile-leakage` recovers leakage on the closed tile (variant `leak`, from `LEAK_SOURCE`; each corner's
   parasitics link to the flow's own extraction, which equals sign-off's), `make top-leakage` does the same at the top
   on the recovered tile, and `make vt-report` gives each level's and the whole block's Vt mix and TT leakage before
