@@ -656,4 +656,6 @@ The block is not yet signed off as a whole. The items that matter at the block's
   pessimistic against the specification's 5 mW.
 * Of the port registers, 186 of the 200 modem registers of the south row's chains and 521 of the 672 DAC registers of
   the north row's lanes lie in the middle channel rather than in their edge strips. Their port budgets pass.
-* ``make signoff`` from a clean checkout has not been run, so the databases of record were made stage by stage.
+* ``make signoff`` from a clean checkout has not finished: the release build of commit 04b6ead has signed off the
+  tile and the recovered tile at the release bars with the figures of record, but its top is still in its ECO
+  rounds, so the top's databases of record were made stage by stage.

@@ -113,3 +113,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-views-r7j,2026-12-23,both,views,,,,,,,,eeb3ccf on tile-leakage-r3 and top-leakage-r7j,make views-collect: both levels' views with the Vt report and SHA256SUMS in build/flow/views
 2026-12-23-scan-checks-r7j,2026-12-23,txdfe_top,scan,,,,,,,,top-leakage-r7j with tile-leakage-r3,make scan-shift and x-check: tile 2 chains and top 18 chains of 71708 flops shift every bit; four-state reset passes at both levels; fail cases fail as they should
 2026-12-23-signoff-txdfe_top_leakage-2,2026-12-23,txdfe_top,signoff,10.0,,10.2,,0,3462,12905,top-leakage-r7j with tile-leakage-r3 (goals of af0fa59),full run with --record at -j6 (67 min): SIGNOFF PASS with 30 checks (frozen goals levels drc lvs ir among them); power 267.85 mW below 272.00 and top leakage 0.291 mW below 0.3120 with setup +10.0 and hold +10.2 ps no worse than txdfe_top-8; figures written to runs/signoff.csv
+2026-12-23-release-tile,2026-12-23,txdfe_tile,6_final,6.2,0.0,9.9,0,0,5617,38473,04b6ead (release build),make signoff from a clean clone on a replaced machine (tile on 8 threads): synthesis to ECO repeats tile-route-4 exactly: detailed routing 10959/1296/836/23/3/3/0 in 26 min and 143957 um; ECO found nothing; leakage recovery 5379 cells changed and 355 taken back as tile-leakage-r3
+2026-12-23-signoff-release-txdfe_tile,2026-12-23,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,04b6ead (release build),signoff run --release at -j4 beside the top's route (24 min) with the locked limits beside the clone: SIGNOFF PASS with 28 checks (lock and record among them); every figure equals txdfe_tile-8; the build's own first run had no lock beside the clone (lock N/A) and also passed
+2026-12-23-signoff-release-txdfe_tile_leakage,2026-12-23,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,04b6ead (release build),signoff run --release at -j4 (25 min) with the lock: SIGNOFF PASS with 29 checks (lock frozen goals record among them); power 14.722 mW; figures equal txdfe_tile_leakage-3
+2026-12-23-release-top-route,2026-12-23,txdfe_top,5_route,,,,0,2,,,04b6ead (release build),top synthesis to hold sessions in 31 min on 11 threads; detailed route 8305/1586/1129/267/93/9/2 and 2 to pass 64 in 2 h 8 min beside the tile runs; 633125 um: top-route-12 repeated exactly

@@ -1,0 +1,64 @@
+Release build: make signoff from a clean checkout
+=================================================
+
+The release build is one ``make signoff`` in a fresh clone of commit 04b6ead with an empty build folder, on a
+replaced build machine (no earlier results):
+
+.. code-block:: text
+
+   make signoff NUM_CORES=11 TILE_NUM_CORES=8 SIGNOFF_CORES=7 TILE_SIGNOFF_CORES=4 SIGNOFF_FLAGS=--release
+
+Commits cf1aeb1 and 04b6ead changed only the order of the runs and the thread counts, not the flow: the tile is built
+and recovered first, its two sign-off runs then go beside the top's flow, and the top's two runs beside each other
+once the top is closed and recovered. The tile keeps its own 8 threads (``TILE_NUM_CORES``), on which the signed-off
+tile was routed, and the top's flow takes 11.
+
+The first start (20:54 UTC) ran with ``--release --record``. signoff refuses that pair ("CI and releases compare
+figures with the record; write it in a run of your own"), so both tile runs ended at once with SIGNOFF ERROR; the
+build was stopped in the top's global route and started again at 22:25 with ``--release`` alone, from its finished
+stages. Its first tile runs found no locked limits beside the clone and marked the lock check not applicable; with
+the locked limits placed beside the clone, both tile runs were made again on the same databases
+(``make signoff-run-txdfe_tile`` and ``signoff-run-txdfe_tile_leakage`` with ``SIGNOFF_FLAGS=--release``), and the
+top's runs of the build compare them too.
+
+Tile (release)
+--------------
+
+Synthesis to the ECO stage repeats tile-route-4 exactly on 8 threads: detailed routing 10,959 / 1,296 / 836 / 23 /
+3 / 3 / 0 violations in 26 min, 143,957 um of wire; the ECO stage found no violation and no net to route again. The
+leakage recovery makes the same swaps as tile-leakage-r3 (5,379 cells changed, 355 taken back in its check).
+
+.. code-block:: text
+
+   SIGNOFF PASS txdfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: synth_cells=38473 die_area_um2=9712.1 cell_area_um2=5617.3 wire_length_um=1.4396e+05 power_mw=14.976
+            setup_slack_ns=0.006246 hold_slack_ns=0.009871
+
+.. code-block:: text
+
+   SIGNOFF PASS txdfe_tile_leakage: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   figures: power_mw=14.722 setup_slack_ns=0.006246 hold_slack_ns=0.009871 (frozen, goals and lock among the passed)
+
+Both runs took 23 to 25 minutes each on 4 threads beside the top's detailed route.
+
+Every tile figure equals the record of txdfe_tile-8 and txdfe_tile_leakage-3, and the record check passes at the
+release bars (17 of 17 items).
+
+Top (release, in progress)
+--------------------------
+
+Synthesis through global routing and the hold sessions took 31 minutes. The detailed route repeats top-route-12 exactly on 11
+threads (8,305 / 1,586 / 1,129 / 267 / 93 / 9 / 2 violations, then 2 to pass 64, 633,125 um of wire), in 2 h 8 min
+beside the tile's sign-off runs.
+
+The first ECO round (7_eco) starts from the same database as eco-route-8 and makes the same edit with the committed
+scripts: 60 clock pins over 56 ps at TT and 21 repeaters, 18 tile-tap delay buffers (taps 27.0 to 17.6 ps apart on the session's timing), 33 slew buffers, 9 resizes, one
+Vt swap for setup and 287 hold buffers, 1,019 nets to route again, 3,023 violations after the first pass of its route
+(eco-route-8: 3,023, 664, 575, 9, 0).
+
+ROUND1
+
+Not yet run in this build: rounds 2 to 5, the top's recovery, the views, the top's two sign-off runs and the own
+checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
+6_1_fill.odb before its report, GDS and done file, so a build stopped in that step would run the round again on its
+own output; a resumed build is checked for that first.

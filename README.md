@@ -20,8 +20,11 @@ Vt mix and signed off as recovered, the top on the recovered tile's views (txdfe
 txdfe_top_leakage-2 on the recovered eco-route-13), and the hand-off views build from them. The RTL was changed after
 its freeze for the top's timing (see RTL freeze). Insertion over both levels is 589.9 ps against the specification's
 590 ps, a margin of 0.1 ps, because the fifth round's slew repeater on tile 0's clock pin made that tap the latest.
-The design is not yet signed off as a whole: `make signoff` from a clean checkout (eeb3ccf, with the release bars) is
-running and has not finished, and our own checks still fail on the plan's split of the clock tree between the levels.
+The design is not yet signed off as a whole. The release build, `make signoff` from a clean checkout of 04b6ead with
+the release bars (runs/2026-12-23-release-build.rst), has signed off the tile and the recovered tile at those bars,
+every figure equal to the record, and rebuilt the top through its detailed route exactly as top-route-12; its top's
+ECO rounds, recovery and runs have not finished. Our own checks still fail on the plan's split of the clock tree
+between the levels.
 The figures below name the run that made them.
 
 ## Targets and results
@@ -31,7 +34,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 
 | target (specification) | limit | measured | run (commit) |
 |---|---|---|---|
-| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0) |
+| clock, setup at SS | 937.5 ps, WNS >= 0 | tile +6.2 ps (signed off) | txdfe_tile-6 (tile RTL of 92336ca); the same figures from clean rebuilds in txdfe_tile-7 (5211a3f) and txdfe_tile-8 (290dba0), and at the release bars in the release build (04b6ead) |
 | | | top after global routing and the hold sessions, flow's estimate: +3.7 ps at SS | top-route-12 (cbbff9e) |
 | | | top after three rounds of its ECO: +9.9 ps at SS (signed off) | txdfe_top-6 on eco-route-10 (cfe1675) |
 | | | top after a fifth round that routes two detoured nets again: +10.0 ps at SS (signed off) | txdfe_top-8 on eco-route-13 (f488be6) |
@@ -146,9 +149,11 @@ Open (signoff/pending lists each miss with its figure):
   eco-route-13), and as every round it put a repeater on the clock pins over the flow's slew limit at TT. The one it
   found was tile 0's clk pin, which had lost its only delay buffer to the tap trim; the repeater made that tap the
   latest, and the insertion reads 589.9 ps, 0.1 ps inside the limit. A tap trim that keeps each pin within the slew
-  limit, or a sixth round that trims the other taps round tile 0, was not run. `make signoff` from a clean checkout
-  at eeb3ccf is running; its first start was stopped by the kernel's out-of-memory killer in the top's first ECO
-  round, beside other runs, and it was resumed from its finished stages. Its result is not yet in.
+  limit, or a sixth round that trims the other taps round tile 0, was not run. The release build
+  (`make signoff` at 04b6ead, runs/2026-12-23-release-build.rst) repeats tile-route-4 and top-route-12 exactly
+  (143,957 and 633,125 um of wire), and its two tile runs say SIGNOFF PASS at the release bars. Its top rounds run
+  the committed scripts at once, whereas the signed-off top was made round by round as the scripts changed, so its
+  top figures may differ from eco-route-13's. Its top result is not yet in.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
