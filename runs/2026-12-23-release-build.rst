@@ -56,7 +56,8 @@ scripts: 60 clock pins over 56 ps at TT and 21 repeaters, 18 tile-tap delay buff
 Vt swap for setup and 287 hold buffers, 1,019 nets to route again, 3,023 violations after the first pass of its route
 (eco-route-8: 3,023, 664, 575, 9, 0).
 
-ROUND1
+The round's route left 3,023 / 664 / 575 / 9 / 0 violations, as eco-route-8, and 633,894 um of wire, in about 1 h 28
+min from the round's start (00:57 to 02:25 UTC). Its report and GDS were being written at this record.
 
 Not yet run in this build: rounds 2 to 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
