@@ -47,19 +47,19 @@ release bars (17 of 17 items).
 Top (release, in progress)
 --------------------------
 
-Synthesis through global routing and the hold sessions took 31 minutes. The detailed route repeats top-route-12 exactly on 11
-threads (8,305 / 1,586 / 1,129 / 267 / 93 / 9 / 2 violations, then 2 to pass 64, 633,125 um of wire), in 2 h 8 min
-beside the tile's sign-off runs.
+Synthesis through global routing and the hold sessions took 31 minutes. The detailed route repeats top-route-12
+exactly on 11 threads (8,305 / 1,586 / 1,129 / 267 / 93 / 9 / 2 violations, then 2 to pass 64, 633,125 um of wire),
+in 2 h 8 min beside the tile's sign-off runs.
 
-The first ECO round (7_eco) starts from the same database as eco-route-8 and makes the same edit with the committed
-scripts: 60 clock pins over 56 ps at TT and 21 repeaters, 18 tile-tap delay buffers (taps 27.0 to 17.6 ps apart on the session's timing), 33 slew buffers, 9 resizes, one
-Vt swap for setup and 287 hold buffers, 1,019 nets to route again, 3,023 violations after the first pass of its route
-(eco-route-8: 3,023, 664, 575, 9, 0).
-
-The round's route left 3,023 / 664 / 575 / 9 / 0 violations, as eco-route-8, and 633,894 um of wire, in about 1 h 28
-min from the round's start (00:57 to 02:25 UTC). Its report and GDS were being written at this record.
+The first ECO round (7_eco) starts from the same database as eco-route-8, and its edit with the committed scripts
+has eco-route-8's counts (compared by count, not cell by cell): 60 clock pins over 56 ps at TT and 21 repeaters, 18
+tile-tap delay buffers (taps 27.0 to 17.6 ps apart on the session's timing), 33 slew buffers, 9 resizes, one Vt swap
+for setup and 287 hold buffers, 1,019 nets to route again. Its route left 3,023 / 664 / 575 / 9 / 0 violations, as
+eco-route-8, and 633,894 um of wire, 1 h 28 min after the round's start (00:57 to 02:25 UTC); its report, GDS and
+done file followed at about 02:35, and the second round was running at this record.
 
 Not yet run in this build: rounds 2 to 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
 6_1_fill.odb before its report, GDS and done file, so a build stopped in that step would run the round again on its
-own output; a resumed build is checked for that first.
+own output. The flow does not detect that case: before a resumed build, the dates of the last round's 6_1_fill.odb
+and of the round before's done file are compared by hand.
