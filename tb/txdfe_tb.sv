@@ -488,6 +488,22 @@ module txdfe_tb;
     if (queued[c].size() == 1 && queued[c][0].count > 1) queued[c][0].count = 1;
   endfunction
 
+  // Whole periods of a pattern, then the strobes of one more period up to the one that is missing. With resumes,
+  // the strobe after the missing one comes and ends the stream, otherwise the stream simply ends before it.
+  function automatic void add_missing(int c, longint start, int pattern_index, int periods, bit resumes);
+    segment_t whole;
+    int kept;
+    kept = 3 * periods + MISSING_STROBE[pattern_index];
+    void'(add_pattern(c, start, pattern_index, kept));
+    if (!resumes) return;
+
+    whole.start = start;
+    whole.pattern = 8'(PATTERN[pattern_index]);
+    whole.period = 5;
+    whole.count = kept + 2;
+    void'(add_stream(c, segment_end(whole), 8'b1, 1, 1, KIND_FULL, 1'b1));
+  endfunction
+
   function automatic void add_packet(int r, longint at, int index);
     packet_t packet;
     if (at <= cycle + 1) bench_error($sformatf("packet of radio %0d starts in the past", r));
@@ -1252,6 +1268,14 @@ module txdfe_tb;
     wait_cycle(cycle + LATENCY_BASE + 20);
   endtask
 
+  // A status read masks the bits that may still be on their way, so wait until none is.
+  task automatic wait_status();
+    longint settle;
+    settle = 0;
+    for (int b = 0; b < 20; b++) if (status_settle[b] > settle) settle = status_settle[b];
+    wait_cycle(settle + 1);
+  endtask
+
   function automatic logic [63:0] set_word(int zre, int zim, int pre, int pim);
     return {28'(rand32()), 8'(pim), 8'(pre), 10'(zim), 10'(zre)};
   endfunction
@@ -1638,6 +1662,7 @@ module txdfe_tb;
   task automatic test_stream();
     longint first;
     longint last;
+    logic [15:0] errors;
     run_start();
     write_nco_words(0, CHAINS);
     for (int r = 0; r < RADIOS; r++) write_notch_sets(r, 3, 1);
@@ -1709,6 +1734,19 @@ module txdfe_tb;
     status_check();
     apb_write(ADDR_STATUS_CLEAR, 32'h0003_aaaa);
     status_check();
+
+    // one strobe missing inside a stream on half of the chains, the same streams ended there on the others
+    for (int round = 0; round < 2; round++) begin
+      first = cycle + 10;
+      for (int c = 0; c < CHAINS; c++) add_missing(c, first + c, c % 10, 1 + c % 3, c % 2 == round);
+      wait_quiet();
+      wait_status();
+      errors = round ? 16'haaaa : 16'h5555;
+      if (status_bits[15:0] != errors) bench_error($sformatf("stream errors modelled as %h", status_bits[15:0]));
+      status_check();
+      apb_write(ADDR_STATUS_CLEAR, 32'h0000_ffff);
+      status_check();
+    end
     check_latencies(1'b0);
     run_end();
   endtask

@@ -18,6 +18,11 @@ package txdfe_tb_pkg;
     5'b10011, 5'b01110, 5'b01101, 5'b01011, 5'b00111
   };
 
+  // Strobe of each pattern's period that a missing-strobe case leaves out, 0 to 2. The next strobe follows
+  // within two cycles and no three cycles go empty, so the stream goes on. That strobe's sample also keeps a
+  // delay in the rate converter of at least one cycle, as in a legal stream, so no underflow adds an error.
+  localparam int MISSING_STROBE [10] = '{1, 0, 0, 1, 0, 2, 1, 0, 1, 1};
+
   typedef struct {
     int zre;
     int zim;
