@@ -57,7 +57,8 @@ the loader.
      - serious
      - The converter starts a fixed time after the stream's first strobe, flushes and re-arms after idle, and sets a
        sticky error on overflow or underflow.
-     - ``stream`` (staggered starts, idle gap, overflow, underflow, strobes in the gap), ``patterns``
+     - ``stream`` (staggered starts, idle gap, overflow, underflow, strobes in the gap, a strobe missing inside a
+       stream that then ends), ``patterns``
    * - R6
      - Port budgets measured from the ``clk`` pin fail by the whole insertion delay once the tree is built.
      - serious
