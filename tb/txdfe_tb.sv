@@ -1728,6 +1728,7 @@ module txdfe_tb;
       void'(add_stream(c, last + IDLE_CYCLES + 1 + c % 12, 8'b1, 1, 1, KIND_FULL));
     end
     wait_quiet();
+    wait_status();
     if (status_bits[15:0] != 16'hffff) bench_error($sformatf("stream errors modelled as %h", status_bits[15:0]));
     status_check();
     apb_write(ADDR_STATUS_CLEAR, 32'h0000_5555);
