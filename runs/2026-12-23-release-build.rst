@@ -41,6 +41,18 @@ leakage recovery makes the same swaps as tile-leakage-r3 (5,379 cells changed, 3
 
 Both runs took 23 to 25 minutes each on 4 threads beside the top's detailed route.
 
+The resumed build (below) ran both tile sign-offs again itself, with the locked limits beside the clone, since its
+second phase runs them each time: txdfe_tile SIGNOFF PASS with 28 checks in 29 min and txdfe_tile_leakage SIGNOFF
+PASS with 29 checks in 32 min, on 4 threads each beside the top's second ECO round (03:07 to 04:05 UTC), every figure
+as above and the lock and record checks passing. The tile's figures of the release build are these runs'.
+
+Both tile runs' mutation item passes with one survivor among the 30 mutants over all modules: mutant 22 compares the
+stream's age with 3 instead of 7 in ``u_stream.missing``. The bench had no strobe missing inside a stream that then
+ended, so no run told the two apart. The bench's stream run since commit e7d2d61 holds such streams on alternate
+chains in all ten patterns, and fails on that mutant (status 0 against 5555 and aaaa); a tile run of bench and
+mutants at commit eec9497 (tile-mutants-eec9497, 4 min on 2 threads) catches all 30 and all 20 control mutants. The
+release build's bench is that of 04b6ead, with the survivor.
+
 Every tile figure equals the record of txdfe_tile-8 and txdfe_tile_leakage-3, and the record check passes at the
 release bars (17 of 17 items).
 
@@ -57,6 +69,11 @@ tile-tap delay buffers (taps 27.0 to 17.6 ps apart on the session's timing), 33 
 for setup and 287 hold buffers, 1,019 nets to route again. Its route left 3,023 / 664 / 575 / 9 / 0 violations, as
 eco-route-8, and 633,894 um of wire, 1 h 28 min after the round's start (00:57 to 02:25 UTC); its report, GDS and
 done file followed at about 02:35, and the second round was running at this record.
+
+The machine stopped at about 02:52 UTC, in the second round's detailed route. The round had not written
+6_1_fill.odb (02:22:49, before round 1's done file at 02:27:24), so the build was started again at 03:07 with
+the same command but ``NUM_CORES=14``, since the tile no longer shared the machine. The detailed router gave the same
+result on 11 threads as top-route-12 and eco-route-8 had on 14 and 11, so the count changes only the time.
 
 Not yet run in this build: rounds 2 to 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes

@@ -118,3 +118,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-23-signoff-release-txdfe_tile_leakage,2026-12-23,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,04b6ead (release build),signoff run --release at -j4 (25 min) with the lock: SIGNOFF PASS with 29 checks (lock frozen goals record among them); power 14.722 mW; figures equal txdfe_tile_leakage-3
 2026-12-23-release-top-route,2026-12-23,txdfe_top,5_route,,,,0,2,,,04b6ead (release build),top synthesis to hold sessions in 31 min on 11 threads; detailed route 8305/1586/1129/267/93/9/2 and 2 to pass 64 in 2 h 8 min beside the tile runs; 633125 um: top-route-12 repeated exactly
 2026-12-23-release-top-eco-1,2026-12-23,txdfe_top,7_eco,,,,,0,,,04b6ead (release build),first ECO round on 11 threads (1 h 28 min to the end of its route): 60 TT pins and 21 repeaters; 18 tap buffers; 33 slew buffers 9 resizes 1 Vt swap 287 hold buffers; 1019 nets; detailed route 3023/664/575/9/0 and 633894 um: eco-route-8's edit and passes
+2026-12-24-signoff-release-txdfe_tile-2,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,04b6ead (release build),signoff run --release at -j4 by the resumed make signoff itself with the lock beside the clone (29 min beside the top's second ECO round): SIGNOFF PASS with 28 checks (lock and record among them); figures equal txdfe_tile-8; mutants pass with survivor 22 (stream age compared with 3)
+2026-12-24-signoff-release-txdfe_tile_leakage-2,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,04b6ead (release build),signoff run --release at -j4 by the resumed make signoff itself (32 min): SIGNOFF PASS with 29 checks (lock frozen goals record among them); power 14.722 mW; mutants pass with survivor 22
+2026-12-24-tile-mutants-eec9497,2026-12-24,txdfe_tile,signoff,,,,,,,,eec9497,signoff run --only bench mutants at -j2 (4 min): bench passes; mutants catch 30 of 30 and 20 of 20 control mutants; survivor 22 is caught by the stream run's missing-strobe case
