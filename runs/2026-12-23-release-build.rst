@@ -72,8 +72,8 @@ done file followed at about 02:35, and the second round was running at this reco
 
 The machine stopped at about 02:52 UTC, in the second round's detailed route. The round had not written
 6_1_fill.odb (02:22:49, before round 1's done file at 02:27:24), so the build was started again at 03:07 with
-the same command but ``NUM_CORES=14``, since the tile no longer shared the machine. The detailed router gave the same
-result on 11 threads as top-route-12 and eco-route-8 had on 14 and 11, so the count changes only the time.
+the same command but ``NUM_CORES=14``, since the tile no longer shared the machine. The detailed router repeated
+top-route-12, which was routed on 14 threads, exactly on 11, so the count is expected to change only the time.
 
 Not yet run in this build: rounds 2 to 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
