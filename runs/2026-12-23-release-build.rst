@@ -75,7 +75,16 @@ The machine stopped at about 02:52 UTC, in the second round's detailed route. Th
 the same command but ``NUM_CORES=14``, since the tile no longer shared the machine. The detailed router repeated
 top-route-12, which was routed on 14 threads, exactly on 11, so the count is expected to change only the time.
 
-Not yet run in this build: rounds 2 to 5, the top's recovery, the views, the top's two sign-off runs and the own
+The second round (03:07 to 04:52 UTC, 1 h 38 min to the end of its route, the first hour beside the tile runs) made
+eco-route-9's edit by count: one clock pin over the limit at TT and its repeater, three DAC registers late in the port
+window and their clock driver resized, the taps (19.6 ps apart) left alone, one resize and two buffers for 13 slew
+violations, 52 hold buffers and 295 nets to route again. Its route left 1,363 / 374 / 356 / 0 violations, as
+eco-route-9, and 633,902 um of wire. The third round (04:52 to 06:21) made eco-route-10's: 11 tile-tap delay buffers
+(taps 20.8 to 13.0 ps apart on the session's timing), three Vt swaps for setup, three hold buffers and 68 nets, routed
+in 541 / 283 / 265 / 2 / 2 / 0 passes to 633,922 um, and the flow's final report reads a worst setup slack of
++9.88 ps.
+
+Not yet run in this build: rounds 4 and 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
 6_1_fill.odb before its report, GDS and done file, so a build stopped in that step would run the round again on its
 own output. The flow does not detect that case: before a resumed build, the dates of the last round's 6_1_fill.odb

@@ -121,3 +121,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-24-signoff-release-txdfe_tile-2,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,04b6ead (release build),signoff run --release at -j4 by the resumed make signoff itself with the lock beside the clone (29 min beside the top's second ECO round): SIGNOFF PASS with 28 checks (lock and record among them); figures equal txdfe_tile-8; mutants pass with survivor 22 (stream age compared with 3)
 2026-12-24-signoff-release-txdfe_tile_leakage-2,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,04b6ead (release build),signoff run --release at -j4 by the resumed make signoff itself (32 min): SIGNOFF PASS with 29 checks (lock frozen goals record among them); power 14.722 mW; mutants pass with survivor 22
 2026-12-24-tile-mutants-eec9497,2026-12-24,txdfe_tile,signoff,,,,,,,,eec9497,signoff run --only bench mutants at -j2 (4 min): bench passes; mutants catch 30 of 30 and 20 of 20 control mutants; survivor 22 is caught by the stream run's missing-strobe case
+2026-12-24-release-top-eco-2,2026-12-24,txdfe_top,7_eco_2,,,,,0,,,04b6ead (release build),second ECO round of the resumed build on 14 threads (03:07 to 04:52 UTC with its report; 1 h 38 min to the end of its route beside the tile runs): 1 TT pin and 1 repeater; 3 DAC registers late and 1 clock driver resized; taps 19.6 ps left alone; 13 slew violations with 1 resize and 2 buffers; 52 hold buffers; 295 nets; detailed route 1363/374/356/0 and 633902 um: eco-route-9's counts and passes
+2026-12-24-release-top-eco-3,2026-12-24,txdfe_top,7_eco_3,9.9,0,,,0,,,04b6ead (release build),third ECO round on 14 threads (04:52 to 06:21 UTC): taps 20.8 to 13.0 ps with 11 delay buffers (session); 3 Vt swaps for setup; 3 hold buffers; 68 nets; detailed route 541/283/265/2/2/0 and 633922 um: eco-route-10's counts and passes; flow final report worst setup slack +9.88 ps

@@ -7,27 +7,49 @@ interface three 14-bit complex samples every cycle (3.2 GS/s per chain). It is b
 (937.5 ps) in two levels: `txdfe_tile`, hardened once and placed 16 times, and `txdfe_top` with the port register
 strips, the APB slave, the NCO registers and two coefficient loaders with their SRAMs.
 
-![Routed tile, run tile-route-2 (the RTL of the column stages), signed off as txdfe_tile-6](runs/2026-12-22-tile-r2-routing.png)
+![Routed top after its fourth ECO round (eco-route-11): 16 tiles in two rows, the SRAMs at the ends, the port strips along the long edges](runs/2026-12-23-top-eco-round4-routing.png)
 
-![Placed top, run top-route-12: the west end's logic in its region, a register stage at each column](runs/2026-12-22-top-route-12-place.png)
+## Status
 
-Both levels say SIGNOFF PASS, each on its own database: the tile on the RTL of the column stages (txdfe_tile-6, and
-again on the tile the top uses, txdfe_tile-8 and txdfe_tile-9; runs/2026-12-22-rebuild-r2.rst) and the top built on
-it after five rounds of its ECO over the whole die (txdfe_top-8 on eco-route-13, recorded in runs/signoff.csv;
-runs/2026-12-23-top-eco-round5.rst). The fourth round trims the tile taps, and the fifth routes again, inside their
-pins' box, the two nets that the fourth round's route had sent round tile 0. Both levels are also recovered to their
-Vt mix and signed off as recovered, the top on the recovered tile's views (txdfe_tile_leakage-3 and
-txdfe_top_leakage-2 on the recovered eco-route-13), and the hand-off views build from them. The RTL was changed after
-its freeze for the top's timing (see RTL freeze). Insertion over both levels is 589.9 ps against the specification's
-590 ps, a margin of 0.1 ps, because the fifth round's slew repeater on tile 0's clock pin made that tap the latest.
-The design is not yet signed off as a whole. The release build, `make signoff` from a clean checkout of 04b6ead with
-the release bars (runs/2026-12-23-release-build.rst), has signed off the tile and the recovered tile at those bars,
-every figure equal to the record, and rebuilt the top through its detailed route exactly as top-route-12; its top's
-ECO rounds, recovery and runs have not finished. Our own checks still fail on the plan's split of the clock tree
-between the levels.
-The figures below name the run that made them.
+Both levels say SIGNOFF PASS, each on its own database, and both are recovered to their Vt mix and signed off as
+recovered, the top on the recovered tile's views: the tile as txdfe_tile-8 and txdfe_tile_leakage-3 on tile-route-4,
+the top as txdfe_top-8 and txdfe_top_leakage-2 on eco-route-13, the fifth round of its ECO (records in runs/signoff.csv
+and runs/2026-12-23-top-eco-round5.rst). The hand-off views build from the recovered databases.
+
+Release 1.0 is not yet declared. Its build is one `make signoff` from a clean checkout of commit 04b6ead with the
+release bars (runs/2026-12-23-release-build.rst). It has signed off the tile and the recovered tile at those bars
+(release-txdfe_tile-2 and release-txdfe_tile_leakage-2, every figure equal to the record), and rebuilt the top
+through its detailed route and its first three ECO rounds, each with the counts and router passes of the record's
+round (top-route-12, eco-route-8, eco-route-9, eco-route-10). Its last two rounds, the top's recovery, the top's two
+runs and the own checks have not finished. Our own checks fail on the plan's split of the clock tree between the
+levels, which signoff/pending lists, so the design is not signed off as a whole.
 
 ## Targets and results
+
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV, 28 ps of
+setup uncertainty, scan flops and clock gates, on sign-off's extracted parasitics. The tile's figures are the release
+build's; the top's are the record's until the release build's top runs are in.
+
+| target (specification) | limit | tile | top | run (commit) |
+|---|---|---|---|---|
+| setup at SS, 937.5 ps | >= 0 | +6.2 ps | +10.0 ps | tile release-txdfe_tile-2 (04b6ead); top txdfe_top-8 (f488be6) |
+| hold, every corner | >= 0 | +9.9 ps (FF) | +6.6 ps (FF); +10.2 ps recovered | the same; txdfe_top_leakage-2 |
+| clock-pin slew at TT | <= 60 ps | 22.9 ps | 54.8 ps | the same |
+| port skew | <= 46.9 ps | 16.3 ps at SS | 38.5 ps at SS | the same |
+| output rate per chain | >= 3,200 MS/s | 3,200.0 MS/s | 3,200.0 MS/s | bench `workload` in the same runs |
+| latency, strobe to DAC | <= 24 cycles, equal on all chains | 17 cycles, spread 0 | 17 cycles, spread 0 | bench `workload`, `patterns` |
+| Vt mix after recovery | SLVT <= 28%, RVT >= 30% | 15.8% to 5.7% SLVT, 88.1% RVT | 9.7% to 3.7% SLVT, 95.0% RVT; block 15.6% to 5.6% | vt-report-r7j (eeb3ccf) |
+| TT leakage before and after recovery | lower after | 84.05 to 46.17 uW | 304.81 to 287.09 uW; block 1.650 to 1.026 mW | vt-report-r7j |
+| power on the sustained workload, TT | below the closed database's | 14.976 to 14.722 mW | 272.00 to 267.85 mW | release-txdfe_tile-2 and -leakage-2; txdfe_top-8 and txdfe_top_leakage-2 |
+| insertion and skew over both levels | <= 590 ps, <= 100 ps | | 589.9 ps, 81.0 ps at SS (416.4 and 61.1 ps at FF) | flat-timing-txdfe_top-8 |
+| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.24% VSS | 1.22% VDD, 1.46% VSS | release-txdfe_tile-2; txdfe_top-8 |
+| size | about 28,000 cells (tile), 13,000 (top) | 38,473 cells at synthesis | 12,905 cells, 16 tiles and 2 SRAMs | release-txdfe_tile-2; txdfe_top-8 |
+| outline | <= 9,820 um2 (tile), 217,600 um2 (top) | 9,712.1 um2 | 933.3 x 230.0 um, 214,706 um2 | the same |
+| DRC, LVS, equivalence, routing | clean | pass | pass | the same |
+
+## Results by run
+
+The figures of earlier runs, by target, each naming its run.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV, 28 ps of setup
 uncertainty, scan flops and clock gates. Routed figures are sign-off's, from extracted parasitics.
