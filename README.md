@@ -174,8 +174,9 @@ Open (signoff/pending lists each miss with its figure):
   limit, or a sixth round that trims the other taps round tile 0, was not run. The release build
   (`make signoff` at 04b6ead, runs/2026-12-23-release-build.rst) repeats tile-route-4 and top-route-12 exactly
   (143,957 and 633,125 um of wire), and its two tile runs say SIGNOFF PASS at the release bars. Its top rounds run
-  the committed scripts at once, whereas the signed-off top was made round by round as the scripts changed, so its
-  top figures may differ from eco-route-13's. Its top result is not yet in.
+  the committed scripts at once, whereas the signed-off top was made round by round as the scripts changed. Its
+  first three rounds made the record's edits by count and routed with the record's passes; the last two rounds and
+  the top's runs are not yet in.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
