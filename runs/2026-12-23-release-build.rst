@@ -84,7 +84,13 @@ eco-route-9, and 633,902 um of wire. The third round (04:52 to 06:21) made eco-r
 in 541 / 283 / 265 / 2 / 2 / 0 passes to 633,922 um, and the flow's final report reads a worst setup slack of
 +9.88 ps.
 
-Not yet run in this build: rounds 4 and 5, the top's recovery, the views, the top's two sign-off runs and the own
+The fourth round (06:21 to 08:04) made eco-route-11's: the tap trim took out 16 delay buffers (latest tap 371.6 ps,
+aim 352.5 ps), 23 hold buffers and 455 nets, routed in 946 / 402 / 361 / 74 / 19 / 9 / 3 / 3 / 0 passes to
+634,847 um, with a worst setup slack of +9.80 ps in the flow's final report. The fifth round started at 08:04 and
+found eco-route-11's two detoured nets (436.6 and 449.8 um over half-perimeters of 37.0 and 36.7 um) and one clock
+pin over the limit at TT, as eco-route-13 did.
+
+Not yet run in this build: the end of round 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
 6_1_fill.odb before its report, GDS and done file, so a build stopped in that step would run the round again on its
 own output. The flow does not detect that case: before a resumed build, the dates of the last round's 6_1_fill.odb

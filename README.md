@@ -19,8 +19,8 @@ and runs/2026-12-23-top-eco-round5.rst). The hand-off views build from the recov
 Release 1.0 is not yet declared. Its build is one `make signoff` from a clean checkout of commit 04b6ead with the
 release bars (runs/2026-12-23-release-build.rst). It has signed off the tile and the recovered tile at those bars
 (release-txdfe_tile-2 and release-txdfe_tile_leakage-2, every figure equal to the record), and rebuilt the top
-through its detailed route and its first three ECO rounds, each with the counts and router passes of the record's
-round (top-route-12, eco-route-8, eco-route-9, eco-route-10). Its last two rounds, the top's recovery, the top's two
+through its detailed route and its first four ECO rounds, each with the counts and router passes of the record's
+round (top-route-12, eco-route-8 to eco-route-11). Its fifth round, the top's recovery, the top's two
 runs and the own checks have not finished. Our own checks fail on the plan's split of the clock tree between the
 levels, which signoff/pending lists, so the design is not signed off as a whole.
 
@@ -175,8 +175,8 @@ Open (signoff/pending lists each miss with its figure):
   (`make signoff` at 04b6ead, runs/2026-12-23-release-build.rst) repeats tile-route-4 and top-route-12 exactly
   (143,957 and 633,125 um of wire), and its two tile runs say SIGNOFF PASS at the release bars. Its top rounds run
   the committed scripts at once, whereas the signed-off top was made round by round as the scripts changed. Its
-  first three rounds made the record's edits by count and routed with the record's passes; the last two rounds and
-  the top's runs are not yet in.
+  first four rounds made the record's edits by count and routed with the record's passes; the fifth round and the
+  top's runs are not yet in.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
