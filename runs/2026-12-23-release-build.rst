@@ -88,7 +88,8 @@ The fourth round (06:21 to 08:04) made eco-route-11's: the tap trim took out 16 
 aim 352.5 ps), 23 hold buffers and 455 nets, routed in 946 / 402 / 361 / 74 / 19 / 9 / 3 / 3 / 0 passes to
 634,847 um, with a worst setup slack of +9.80 ps in the flow's final report. The fifth round started at 08:04 and
 found eco-route-11's two detoured nets (436.6 and 449.8 um over half-perimeters of 37.0 and 36.7 um) and one clock
-pin over the limit at TT, as eco-route-13 did.
+pin over the limit at TT, as eco-route-13 did. Its route left 480 / 284 / 263 / 15 / 15 / 0 violations, eco-route-13's
+passes, by about 09:10 UTC; its report, GDS and done file were not yet written at this record.
 
 Not yet run in this build: the end of round 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
