@@ -89,7 +89,26 @@ aim 352.5 ps), 23 hold buffers and 455 nets, routed in 946 / 402 / 361 / 74 / 19
 634,847 um, with a worst setup slack of +9.80 ps in the flow's final report. The fifth round started at 08:04 and
 found eco-route-11's two detoured nets (436.6 and 449.8 um over half-perimeters of 37.0 and 36.7 um) and one clock
 pin over the limit at TT, as eco-route-13 did. Its route left 480 / 284 / 263 / 15 / 15 / 0 violations, eco-route-13's
-passes, by about 09:10 UTC; its report, GDS and done file were not yet written at this record.
+passes (9 nets, 634,065 um); its done file was written at 09:11 UTC. The top's recovery changed 6,803 cells and took
+15 back, as top-leakage-r7j.
+
+The top's release run (txdfe_top, about 09:18 to 10:05 on 7 threads) says SIGNOFF FAIL: 28 checks pass, among them
+slack (setup +10.0 ps, hold +6.6 ps), clocks, electrical, ir, drc, lvs, equiv, goals and lock; two fail:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+           fail txdfe_tile: no run of its own has judged this GDS
+   FAIL  record       18 of 19 items passed
+           fail power_mw: 32.386, recorded as 272 (within 5.44)
+
+Both have one cause in the build, not in the design. Each time make walks the tile's stages, the flow streams the
+tile's GDS again (its make log holds 20 runs of the tile's GDS merge, the last at 10:03), and a new stream has a new
+checksum. The tile's release runs judged the GDS of 03:07; the top's run read a later one, so levels found no tile
+run on it, and the tile copies' power (16 x 14.98 mW) was left out of the top's figure. The recorded top
+txdfe_top-8 passed levels because its tile runs came after the tile's last stream. The fix is to stream the tile's
+GDS once per database (a make rule on the database's content, not a walk of the flow's stages), then the build's
+top runs again; neither was done in this stop.
 
 Not yet run in this build: the end of round 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
