@@ -20,8 +20,12 @@ Release 1.0 is not yet declared. Its build is one `make signoff` from a clean ch
 release bars (runs/2026-12-23-release-build.rst). It has signed off the tile and the recovered tile at those bars
 (release-txdfe_tile-2 and release-txdfe_tile_leakage-2, every figure equal to the record), and rebuilt the top
 through its detailed route and its first four ECO rounds, each with the counts and router passes of the record's
-round (top-route-12, eco-route-8 to eco-route-11). Its fifth round, the top's recovery, the top's two
-runs and the own checks have not finished. Our own checks fail on the plan's split of the clock tree between the
+round (top-route-12, eco-route-8 to eco-route-11), and its fifth round and recovery as eco-route-13 and
+top-leakage-r7j. Its top run (signoff-release-txdfe_top) says SIGNOFF FAIL on two checks with one cause in the
+build: make streams the tile's GDS again each time it walks the tile's stages, so the top's run read a tile GDS that
+no tile run had judged (levels) and left the tiles' power out of its figure (record, 32.4 against 272 mW). Its other
+28 checks pass, with setup +10.0 ps and hold +6.6 ps. The tile's GDS is to be streamed once per database and the
+top's runs made again. Our own checks fail on the plan's split of the clock tree between the
 levels, which signoff/pending lists, so the design is not signed off as a whole.
 
 ## Targets and results
