@@ -110,6 +110,11 @@ txdfe_top-8 passed levels because its tile runs came after the tile's last strea
 GDS once per database (a make rule on the database's content, not a walk of the flow's stages), then the build's
 top runs again; neither was done in this stop.
 
+The recovered top's release run (txdfe_top_leakage, 09:18 to about 10:40) says SIGNOFF PASS with 31 checks, levels,
+frozen, goals, record, lock, DRC and LVS among them: setup +10.0 ps, hold +10.2 ps and power 267.85 mW, every figure
+equal to txdfe_top_leakage-2. It reads the recovered tile, whose GDS the build did not stream again after that tile's
+run. The views and the own checks were still running at this record.
+
 Not yet run in this build: the end of round 5, the top's recovery, the views, the top's two sign-off runs and the own
 checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
 6_1_fill.odb before its report, GDS and done file, so a build stopped in that step would run the round again on its

@@ -125,3 +125,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-24-release-top-eco-3,2026-12-24,txdfe_top,7_eco_3,9.9,0,,,0,,,04b6ead (release build),third ECO round on 14 threads (04:52 to 06:21 UTC): taps 20.8 to 13.0 ps with 11 delay buffers (session); 3 Vt swaps for setup; 3 hold buffers; 68 nets; detailed route 541/283/265/2/2/0 and 633922 um: eco-route-10's counts and passes; flow final report worst setup slack +9.88 ps
 2026-12-24-release-top-eco-4,2026-12-24,txdfe_top,7_eco_4,9.8,0,,,0,,,04b6ead (release build),fourth ECO round on 14 threads (06:21 to 08:04 UTC): tap trim removes 16 delay buffers (latest tap 371.6 ps aim 352.5 ps); 23 hold buffers; 455 nets; detailed route 946/402/361/74/19/9/3/3/0 and 634847 um: eco-route-11's counts and passes; flow final report worst setup slack +9.80 ps; the fifth round found eco-route-11's two detoured nets (436.6 and 449.8 um) and one TT clock pin
 2026-12-24-signoff-release-txdfe_top,2026-12-24,txdfe_top,signoff,10.0,,6.6,,0,3463,12905,04b6ead (release build),signoff run --release at -j7 by make signoff beside the leakage run (47 min): SIGNOFF FAIL with 28 passed; levels fails (no tile run judged the tile GDS that the build streamed again after the tile runs) and record fails on power 32.386 mW against 272 (the 16 tile copies' power left out for the same reason)
+2026-12-24-signoff-release-txdfe_top_leakage,2026-12-24,txdfe_top,signoff,10.0,,10.2,,0,3463,12905,04b6ead (release build),signoff run --release at -j7 by make signoff (about 80 min): SIGNOFF PASS with 31 checks (levels frozen goals record lock drc lvs among them); power 267.85 mW; every figure equals txdfe_top_leakage-2; it reads the recovered tile whose GDS the build did not stream again after its run

@@ -24,8 +24,9 @@ round (top-route-12, eco-route-8 to eco-route-11), and its fifth round and recov
 top-leakage-r7j. Its top run (signoff-release-txdfe_top) says SIGNOFF FAIL on two checks with one cause in the
 build: make streams the tile's GDS again each time it walks the tile's stages, so the top's run read a tile GDS that
 no tile run had judged (levels) and left the tiles' power out of its figure (record, 32.4 against 272 mW). Its other
-28 checks pass, with setup +10.0 ps and hold +6.6 ps. The tile's GDS is to be streamed once per database and the
-top's runs made again. Our own checks fail on the plan's split of the clock tree between the
+28 checks pass, with setup +10.0 ps and hold +6.6 ps. The recovered top's run (signoff-release-txdfe_top_leakage) says SIGNOFF PASS
+with 31 checks, levels and record among them, with every figure equal to txdfe_top_leakage-2. The tile's GDS is to
+be streamed once per database and the closed top's run made again. Our own checks fail on the plan's split of the clock tree between the
 levels, which signoff/pending lists, so the design is not signed off as a whole.
 
 ## Targets and results
