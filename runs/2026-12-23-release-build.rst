@@ -104,7 +104,7 @@ slack (setup +10.0 ps, hold +6.6 ps), clocks, electrical, ir, drc, lvs, equiv, g
 
 Both have one cause in the build, not in the design. Each time make walks the tile's stages, the flow streams the
 tile's GDS again (its make log holds 20 runs of the tile's GDS merge, the last at 10:03), and a new stream has a new
-checksum. The tile's release runs judged the GDS of 03:07; the top's run read a later one, so levels found no tile
+checksum. The tile's release runs judged an earlier stream than the one the top's run read, so levels found no tile
 run on it, and the tile copies' power (16 x 14.98 mW) was left out of the top's figure. The recorded top
 txdfe_top-8 passed levels because its tile runs came after the tile's last stream. The fix is to stream the tile's
 GDS once per database (a make rule on the database's content, not a walk of the flow's stages), then the build's
@@ -115,8 +115,15 @@ frozen, goals, record, lock, DRC and LVS among them: setup +10.0 ps, hold +10.2 
 equal to txdfe_top_leakage-2. It reads the recovered tile, whose GDS the build did not stream again after that tile's
 run. The views and the own checks were still running at this record.
 
-Not yet run in this build: the end of round 5, the top's recovery, the views, the top's two sign-off runs and the own
-checks. The build stops with the machine; ``make signoff`` resumes from its finished stages. An ECO round writes
-6_1_fill.odb before its report, GDS and done file, so a build stopped in that step would run the round again on its
-own output. The flow does not detect that case: before a resumed build, the dates of the last round's 6_1_fill.odb
-and of the round before's done file are compared by hand.
+The views were collected from the recovered databases, and the own checks ran on them. The build ended at 10:33
+UTC with make's status 2: ``signoff-verdicts`` names txdfe_top as not signed off, and the own checks fail only on
+the plan's split of the clock tree at SS, with the figures of the record (tile trees up to 246.0 ps against 230 with
+40.6 ps of skew, the top's tree 344.9 ps against 330, taps 21.3 ps apart, port strips, loaders and column stages
+44.2, 36.5 and 49.1 ps from the tile flops' mean against 30; every budget passes at FF). The scan shift runs pass
+on all 18 chains of the top and both of the tile, the four-state reset runs pass, the Vt report passes (tile 15.8%
+to 5.7% SLVT, top 9.7% to 3.7%), and every fail case fails as it should.
+
+The build resumed from finished stages. An ECO round writes 6_1_fill.odb before its report, GDS and done file, so a
+build stopped in that step would run the round again on its own output. The flow does not detect that case: before
+a resumed build, the dates of the last round's 6_1_fill.odb and of the round before's done file are compared by
+hand.

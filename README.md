@@ -24,10 +24,11 @@ round (top-route-12, eco-route-8 to eco-route-11), and its fifth round and recov
 top-leakage-r7j. Its top run (signoff-release-txdfe_top) says SIGNOFF FAIL on two checks with one cause in the
 build: make streams the tile's GDS again each time it walks the tile's stages, so the top's run read a tile GDS that
 no tile run had judged (levels) and left the tiles' power out of its figure (record, 32.4 against 272 mW). Its other
-28 checks pass, with setup +10.0 ps and hold +6.6 ps. The recovered top's run (signoff-release-txdfe_top_leakage) says SIGNOFF PASS
-with 31 checks, levels and record among them, with every figure equal to txdfe_top_leakage-2. The tile's GDS is to
-be streamed once per database and the closed top's run made again. Our own checks fail on the plan's split of the clock tree between the
-levels, which signoff/pending lists, so the design is not signed off as a whole.
+28 checks pass, with setup +10.0 ps and hold +6.6 ps. The recovered top's run (signoff-release-txdfe_top_leakage)
+says SIGNOFF PASS with 31 checks, levels and record among them, with every figure equal to txdfe_top_leakage-2. The
+tile's GDS is to be streamed once per database and the closed top's run made again. The build's own checks fail only
+on the plan's split of the clock tree between the levels, with the record's figures, which signoff/pending lists, so
+the design is not signed off as a whole.
 
 ## Targets and results
 
@@ -179,9 +180,9 @@ Open (signoff/pending lists each miss with its figure):
   limit, or a sixth round that trims the other taps round tile 0, was not run. The release build
   (`make signoff` at 04b6ead, runs/2026-12-23-release-build.rst) repeats tile-route-4 and top-route-12 exactly
   (143,957 and 633,125 um of wire), and its two tile runs say SIGNOFF PASS at the release bars. Its top rounds run
-  the committed scripts at once, whereas the signed-off top was made round by round as the scripts changed. Its
-  first four rounds made the record's edits by count and routed with the record's passes; the fifth round and the
-  top's runs are not yet in.
+  the committed scripts at once, whereas the signed-off top was made round by round as the scripts changed. All
+  five rounds made the record's edits by count and routed with the record's passes. Its recovered top says SIGNOFF
+  PASS; its closed top fails levels and record because make streamed the tile's GDS again after the tile's runs.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
