@@ -108,12 +108,12 @@ checksum. The tile's release runs judged an earlier stream than the one the top'
 run on it, and the tile copies' power (16 x 14.98 mW) was left out of the top's figure. The recorded top
 txdfe_top-8 passed levels because its tile runs came after the tile's last stream. The fix is to stream the tile's
 GDS once per database (a make rule on the database's content, not a walk of the flow's stages), then the build's
-top runs again; neither was done in this stop.
+top runs again. Neither has been done yet.
 
 The recovered top's release run (txdfe_top_leakage, 09:18 to about 10:40) says SIGNOFF PASS with 31 checks, levels,
 frozen, goals, record, lock, DRC and LVS among them: setup +10.0 ps, hold +10.2 ps and power 267.85 mW, every figure
 equal to txdfe_top_leakage-2. It reads the recovered tile, whose GDS the build did not stream again after that tile's
-run. The views and the own checks were still running at this record.
+run.
 
 The views were collected from the recovered databases, and the own checks ran on them. The build ended at 10:33
 UTC with make's status 2: ``signoff-verdicts`` names txdfe_top as not signed off, and the own checks fail only on
