@@ -344,9 +344,10 @@ NCO words are staged in ``NCO_FREQ[c]`` and ``NCO_OFFSET[c]`` and moved to a rad
 before the packet's first strobe at the modem port. In that time the loader reads the set, derives the squared pole,
 broadcasts the set to the radio's eight tiles and issues the swap, which lands on that strobe in all eight tiles. A
 strobe that comes earlier than the lead is still filtered with the previous set. A first strobe that comes later is
-allowed, and the swap waits for it. A second packet start on the same radio within one lead of the first is ignored and
-sets the radio's ``start_overrun`` status bit. The lead and the load's step cycles are given under Figures that follow
-the RTL.
+allowed, and the swap waits for it, but a packet's first strobe must come before its radio's next packet start. The
+samples of a packet whose first strobe comes later are not specified. A second packet start on the same radio within
+one lead of the first is ignored and sets the radio's ``start_overrun`` status bit. The lead and the load's step
+cycles are given under Figures that follow the RTL.
 
 Scan
 ----
@@ -617,9 +618,9 @@ the top's from eco-route-10.
    * - first port cycle in which a strobe or packet start is taken after ``rst_n`` rises
      - t_r + 3, t_r being the first cycle with ``rst_n`` high at the pin
    * - DAC lanes zero after ``rst_n`` falls
-     - from the sixth ``clk`` cycle
+     - from port cycle f + 6, f being the first cycle with ``rst_n`` low
    * - first ``pclk`` cycle after ``rst_n`` rises from which every access to a ``clk`` register completes normally
-     - the fourth
+     - the fourth, counted as in the interface specification (Resets and the first cycle after them)
    * - packet lead, and the least spacing of two packet starts of one radio
      - 16 ``clk`` cycles
    * - swap after a packet start in port cycle P

@@ -232,7 +232,8 @@ plan, Packets and swaps). A swap meant for the strobe at the ports in cycle s mu
 s - 1. The strobe takes the shadow registers as they stand after every beat that reached the tile's ports before its
 own cycle. A second swap before that strobe leaves one swap pending, with the shadow set as it is then, and the NCO
 words are taken if either swap carried ``cfg_swap_nco``. Swaps that a tile applies must be at least 4
-``NOTCH_SECTIONS`` cycles apart, which the packet lead of 16 cycles ensures.
+``NOTCH_SECTIONS`` cycles apart. The packet lead of 16 cycles ensures this, because a packet's first strobe must come
+before its radio's next packet start. The samples of a packet whose first strobe comes later are not specified.
 
 APB register map
 ----------------
@@ -264,7 +265,7 @@ zero, ends with ``apb_pslverr`` after one wait state, writes nothing, and reads 
      - ``STATUS_CLEAR``
      - WO
      - ``clk``
-     - write 1 to clear the sticky bits [17:0] of ``STATUS``; reads zero
+     - each bit written 1 clears that bit of ``STATUS`` [17:0]; reads zero
    * - 0x000C
      - ``NCO_APPLY``
      - WO
@@ -301,8 +302,8 @@ zero, ends with ``apb_pslverr`` after one wait state, writes nothing, and reads 
      - ``clk``
      - as ``SRAM0``, radio 1
 
-Unused register bits read zero and ignore writes. Writes to ``CONFIG`` and ``STATUS`` are ignored and end without an
-error. ``presetn`` clears the ``pclk`` registers; ``rst_n`` clears the
+Unused register bits read zero and ignore writes. Writes to ``CONFIG``, and to ``STATUS`` while the APB side sees
+``rst_n`` high, are ignored and end without an error. ``presetn`` clears the ``pclk`` registers; ``rst_n`` clears the
 status bits and the tiles' notch and NCO registers, so a tile out of reset runs with z = p = 0, frequency 0 and offset 0.
 The SRAMs are never reset, and software writes every set that a packet start can select before it uses them.
 
@@ -349,22 +350,26 @@ Resets and the first cycle after them
      - outcome
    * - APB access while ``presetn`` is low
      - ``apb_pready`` stays low and nothing is written
-   * - APB access in the first cycle after ``presetn`` rises
-     - held with ``apb_pready`` low until the synchronized reset ends two ``pclk`` cycles later, then completes
-       normally
-   * - APB access to a ``clk`` register while ``rst_n`` is low, or while the APB side still sees it low
+   * - APB access held when ``presetn`` rises, or set up in the first ``pclk`` cycle after it
+     - taken in the second or third ``pclk`` cycle after the rise, and then ends as normal
+   * - APB access to a ``clk`` register or to either half of an SRAM word while ``rst_n`` is low, or while the APB
+       side still sees it low
      - ends with ``apb_pslverr`` after one wait state, nothing is written, read data zero
    * - ``rst_n`` falls while such an access waits
-     - the access ends with ``apb_pslverr``; the request is dropped, whether or not the ``clk`` side has acted on it
-   * - APB access to a ``pclk`` register while ``rst_n`` is low
+     - the access ends with ``apb_pslverr``, unless its answer reaches the APB side before the APB side sees ``rst_n``
+       low. A dropped request may or may not have acted on the ``clk`` side
+   * - APB access to a ``pclk`` register other than an SRAM word's ``LO`` while ``rst_n`` is low
      - completes normally
-   * - APB access to a ``clk`` register in the first ``pclk`` cycle after ``rst_n`` rises
+   * - APB access to a ``clk`` register or to either half of an SRAM word in the first ``pclk`` cycle after ``rst_n``
+       rises
      - either ends with ``apb_pslverr`` and no effect, or completes normally, by the phase of ``pclk`` against the
-       release; the registered request is judged against the ``rst_n`` synchronizer on the APB side, which follows
+       release. The registered request is judged against the ``rst_n`` synchronizer on the APB side, which follows
        the pin by two or three ``pclk`` edges. From the fourth ``pclk`` cycle after the release every access completes
-       normally
+       normally. The ``pclk`` cycle that begins at the first ``pclk`` edge after the rise counts as the first, and an
+       access counts by the cycle of its setup phase
    * - strobe or packet start while ``rst_n`` is low, or before port cycle t_r + 3
-     - ignored; t_r is the first cycle with ``rst_n`` high, and the first accepted strobe starts a stream
+     - ignored without ``stream_error`` (t_r is the first cycle with ``rst_n`` high). The first accepted strobe
+       starts a stream
    * - ``presetn`` alone, in mid-traffic
      - the ``clk`` domain keeps running; a waiting request is dropped, and the ``clk`` end of the crossing is held in
        reset until ``presetn`` has been high for two ``clk`` cycles after its synchronizer
@@ -402,15 +407,15 @@ Requests that meet
    * - NCO words and loader beats for the same radio in one cycle
      - the loader's beat goes first; the NCO word follows in the next free cycle
    * - strobes closer than three-in-five, or a missing strobe inside a stream
-     - ``stream_error`` by the cadence rules of the plan (Stream control and rate converter); the chain's samples are
-       not specified until the stream ends
+     - ``stream_error`` by the cadence rules of the plan (Stream control and rate converter), which also gives the
+       cycles in which the chain's samples are not specified
    * - a stream that goes idle
      - the filter tail is flushed and read out, then the lane is zero
    * - a strobe less than 16 cycles after the previous stream's last strobe
-     - ignored, with ``stream_error``, unless it lies inside that stream (a gap of two cycles or less)
+     - ignored, with ``stream_error``, unless it lies inside that stream (a gap of two cycles or less). An ignored
+       strobe counts for no cadence rule, and the previous stream's samples stay as specified
    * - a swap that reaches a tile with no strobe at the packet's first cycle
      - the swap stays pending and applies to the tile's next accepted strobe, with the shadow registers as they are
-       then; a later ``NCO_APPLY`` or packet start can change them only if the first strobe is later than the packet
-       lead allows
+       then. A later ``NCO_APPLY`` can change them only if the first strobe is later than the packet lead allows
    * - write to ``STATUS_CLEAR`` in the cycle a sticky bit is set
      - the bit stays set

@@ -243,14 +243,16 @@ strobe, each of these raises ``stream_error``:
 
 * a fourth strobe in cycles F to F + 4,
 * from cycle F + 5 on, a strobe in cycle t when cycle t - 5 had none,
-* from cycle F + 5 on, no strobe in cycle t when cycle t - 5 had one, if a strobe follows in cycle t + 1 or t + 2 (a
-  missing strobe inside the stream; with no strobe in t to t + 2 the stream has simply ended),
+* from cycle F + 5 on, no strobe in cycle t when cycle t - 5 had one, if a strobe that is not ignored follows in cycle
+  t + 1 or t + 2 (a missing strobe inside the stream; with no strobe in t to t + 2 the stream has simply ended),
 * a strobe after idle is declared but within the stream gap, which is also ignored,
 * a buffer overflow (a write that finds no free slot) or underflow (a read of a slot not yet written before the
   stream's last sample).
 
 A stream error does not end the stream. Its samples are still written and read as they come, but the chain's DAC samples
-are not specified from the error until that stream ends, and the next stream after the gap is correct again.
+are not specified from the DAC cycle equal to the port cycle of the stream's first error until the next stream's readout
+starts or port cycle L + L0 + 24, whichever comes first, L being the port cycle of the stream's last accepted strobe.
+The lane is zero after that, and the next stream after the gap is correct again.
 
 Packets and swaps
 -----------------
@@ -289,7 +291,7 @@ other input, so the loader issues it one cycle ahead of the strobe that it is me
    * - q = p^2, four pipeline stages (Booth digits, carry-save rows, split final add)
      - from the read data
    * - beats at the tile ports: z and p of sections 0 and 1, then q of sections 0 and 1
-     - P + 7, P + 9, P + 11, P + 13
+     - P + 7, P + 9, P + 11, P + 13 (one section: P + 7 and P + 11)
    * - swap leaves the loader
      - P + 14
    * - swap at the tile ports
@@ -368,9 +370,9 @@ synchronizers are bypassed, so the resets can be controlled from the pins.
 their column and the tile's own reset register, and the loaders, the status bits and the ``clk`` end of the crossing
 through one distribution register at the top and their own, so both paths take the same two cycles. The first strobe
 and packet start that the block accepts after ``rst_n`` rises are those in port cycle t_r + 3, where t_r is the first
-cycle in which ``rst_n`` is high. The DAC lanes are zero from the sixth cycle after
-``rst_n`` falls until a new stream is read out. The DAC strip has no reset of its own and follows the tiles' lane
-registers, which are reset, one cycle later.
+cycle in which ``rst_n`` is high. A few cycles after ``rst_n`` falls the DAC lanes go to zero, and they stay zero until
+a new stream is read out (the cycle is given in Borkum-TXDFE integration notes, Figures that follow the RTL). The DAC
+strip has no reset of its own and follows the tiles' lane registers, which are reset, one cycle later.
 
 ``presetn`` resets the ``pclk`` domain. Both ends of every crossing are held in reset while either domain is in reset,
 because each side takes the other's reset through its own synchronizer. Requests in flight are dropped, and held data is
