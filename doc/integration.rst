@@ -486,9 +486,9 @@ ends. Each tile takes its supply on its own M5 straps from the top's M6 straps, 
 The bump sites lie on a 50 um grid centred on the die, in five rows (y = 15.0, 65.0, 115.0, 165.0 and 215.0 um) and 19
 columns (x = 16.7 + 50k um, k = 0 to 18). A site whose row and column numbers add up to an even number is VDD, the
 others VSS, which gives 48 VDD and 47 VSS sites, each a 16 um pad. The top's IR analysis feeds each rail at three
-points on every strap of that rail under a pad. A VDD pad at column x covers two VDD straps, at x + 5.7 um and at
-x - 8.8 um, the second by only 0.03 um at the pad's edge. A VSS pad covers one VSS strap, at x - 2.3 um. This gives 288
-feed points for VDD and 141 for VSS (signoff/txdfe_top.power.toml, as used by txdfe_top-6).
+points on every strap of that rail that a pad covers across its width. A pad at column x covers one such strap, the
+VDD strap at x + 5.7 um or the VSS strap at x - 2.3 um. This gives 144 feed points for VDD and 141 for VSS
+(signoff/txdfe_top.power.toml).
 
 The specification's 3% of static drop is shared out as 1.0% in the tile and 2.0% in the top, because the two drops add.
 It assumes ideal supplies at the bump pads, so the drop in the package and the chip's bumps comes on top.
@@ -506,10 +506,10 @@ It assumes ideal supplies at the bump pads, so the drop in the package and the c
      - txdfe_tile-8
    * - top, fed at the bump sites
      - 2.0%
-     - 1.22% on VDD (8.6 mV, at tile 3), 1.46% on VSS (10.2 mV, at radio 1's SRAM)
-     - txdfe_top-6
+     - 1.48% on VDD (10.3 mV, at tile 9), 1.46% on VSS (10.2 mV, at radio 1's SRAM)
+     - txdfe_top-ir-5, on the routed top before its ECO rounds
 
-Added together, the worst drops of the two levels come to 1.52% on VDD and 1.70% on VSS, within the specification's
+Added together, the worst drops of the two levels come to 1.78% on VDD and 1.70% on VSS, within the specification's
 3%.
 
 The top's analysis counts each tile with the 14.98 mW of the tile's own run on the sustained workload (txdfe_tile-8).
@@ -650,13 +650,13 @@ The block is not yet signed off as a whole. The items that matter at the block's
 * Radio 1's coefficient write data is a two-cycle path in the top SDC (section RADIO SRAM ACCESS REGISTERS), from
   ``u_cross.command_held`` to the access registers beside SRAM 1. A chip-level timing run must read the top SDC, or
   carry the same multicycle, or it times the path in one cycle.
-* The bumps are centred on the present die, but the M9 straps keep offsets set for an earlier, wider outline, so each
-  VDD pad also overlaps a second VDD strap by 0.03 um at its edge, and the IR analysis counts it as a feed (see the
-  implementation plan, Power). The top's 1.22% VDD drop rests partly on those edge feeds.
+* The top's IR drop is read on the routed top before its ECO rounds (txdfe_top-ir-5). The signed-off top has not been
+  analysed with the present feed points.
 * Sign-off counts each SRAM at 8.0 mW in power and IR drop, its own 5 mW plus 3.0 mW from the Liberty view, which is
   pessimistic against the specification's 5 mW.
 * Of the port registers, 186 of the 200 modem registers of the south row's chains and 521 of the 672 DAC registers of
   the north row's lanes lie in the middle channel rather than in their edge strips. Their port budgets pass.
-* ``make signoff`` from a clean checkout has not finished: the release build of commit 04b6ead has signed off the
-  tile and the recovered tile at the release bars with the figures of record, but its top is still in its ECO
-  rounds, so the top's databases of record were made stage by stage.
+* ``make signoff`` from a clean checkout has not signed off every level: the release build of commit 04b6ead signed
+  off the tile, the recovered tile and the recovered top at the release bars with the figures of record, but its
+  closed top's run failed levels and record, because make streamed the tile's GDS again after the tile's runs had
+  judged it.

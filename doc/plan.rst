@@ -491,15 +491,14 @@ tile counts the power of its own run on the sustained workload, so the top's ana
 The bumps sit on a 50 um grid centred on the die, in five rows and 19 columns. On the 933.3 x 230.0 um die that is
 y = 15.0 + 50j um (j = 0 to 4) and x = 16.7 + 50k um (k = 0 to 18). VDD takes the sites whose row and column numbers
 add up to an even number and VSS the others, so each rail has a bump every 70.7 um on the diagonals and no point of the
-die lies more than 50 um from one. The top's IR analysis feeds each rail at its bump sites, on the M9 straps under each
-bump's 16 um pad, rather than over every strap. The M9 straps come in pairs at a pitch of 25 um, so that every pad
-covers a strap of its own rail. Their offsets were set for the earlier 936.8 um die, with the pairs 4 um either side of
-each bump column, and were not moved when the die shrank. On the present die each column has its VSS strap 2.3 um west
-and its VDD strap 5.7 um east of the bump centre, both under the pad. Each VDD pad also overlaps a second VDD strap,
-8.8 um west of its centre, by 0.03 um at its edge, and the feed-point generator counts that strap as a feed too. A second
-set of pairs lies between the columns, so each rail has an M9 strap every 12.5 um on average. M8 carries a pair every 5.4 um. Over the tiles the top's M6 straps
-run at half their pitch, 2.7 um, onto the tiles' M5 pins, and each SRAM has M5 to M7 straps of its own at twice the
-top's density. The feed points are generated from the floorplan database.
+die lies more than 50 um from one. The top's IR analysis feeds each rail at its bump sites, on the M9 straps that each
+bump's 16 um pad covers across their width, rather than over every strap. The M9 straps come in pairs at a pitch of
+25 um, so that every pad covers a strap of its own rail. Their offsets were set for the earlier 936.8 um die, with the
+pairs 4 um either side of each bump column, and were not moved when the die shrank. On the present die each column has
+its VSS strap 2.3 um west and its VDD strap 5.7 um east of the bump centre, both under the pad. A second set of pairs
+lies between the columns, so each rail has an M9 strap every 12.5 um on average. M8 carries a pair every 5.4 um. Over
+the tiles the top's M6 straps run at half their pitch, 2.7 um, onto the tiles' M5 pins, and each SRAM has M5 to M7
+straps of its own at twice the top's density. The feed points are generated from the floorplan database.
 
 Test
 ----

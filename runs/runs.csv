@@ -126,3 +126,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-24-release-top-eco-4,2026-12-24,txdfe_top,7_eco_4,9.8,0,,,0,,,04b6ead (release build),fourth ECO round on 14 threads (06:21 to 08:04 UTC): tap trim removes 16 delay buffers (latest tap 371.6 ps aim 352.5 ps); 23 hold buffers; 455 nets; detailed route 946/402/361/74/19/9/3/3/0 and 634847 um: eco-route-11's counts and passes; flow final report worst setup slack +9.80 ps; the fifth round found eco-route-11's two detoured nets (436.6 and 449.8 um) and one TT clock pin
 2026-12-24-signoff-release-txdfe_top,2026-12-24,txdfe_top,signoff,10.0,,6.6,,0,3463,12905,04b6ead (release build),signoff run --release at -j7 by make signoff beside the leakage run (47 min): SIGNOFF FAIL with 28 passed; levels fails (no tile run judged the tile GDS that the build streamed again after the tile runs) and record fails on power 32.386 mW against 272 (the 16 tile copies' power left out for the same reason)
 2026-12-24-signoff-release-txdfe_top_leakage,2026-12-24,txdfe_top,signoff,10.0,,10.2,,0,3463,12905,04b6ead (release build),signoff run --release at -j7 by make signoff (about 80 min): SIGNOFF PASS with 31 checks (levels frozen goals record lock drc lvs among them); power 267.85 mW; every figure equals txdfe_top_leakage-2; it reads the recovered tile whose GDS the build did not stream again after its run
+2026-12-24-tile-route-5,2026-12-24,txdfe_tile,6_final,,,,0,0,,,2b48e01,tile rebuilt from a clean build folder on a replaced machine (8 threads): detailed routing 10959/1296/836/23/3/3/0 and 143957 um as tile-route-4; synthesis to views in 57 min
+2026-12-24-signoff-txdfe_tile-10,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,8305d8f (tile of tile-route-5),make signoff-run-txdfe_tile at -j4 (23 min): SIGNOFF PASS with 28 checks; every figure equals txdfe_tile-8; mutants 30 of 30 and 20 of 20 caught
+2026-12-24-top-route-13,2026-12-24,txdfe_top,6_final,,,,0,0,,12905,2b48e01 with tile-route-5,top rebuilt through the flow's finish on 14 threads: detailed routing 8305/1586/1129/267/93/9/2 then 2 to its last pass and 633125 um as top-route-12 in 1 h 17 min; no ECO round
+2026-12-24-signoff-txdfe_top-ir-4,2026-12-24,txdfe_top,signoff,,,,,,,,top-route-13 with the feed file of 2b48e01,--only ir -j2 with 288 VDD and 141 VSS feed points (VDD also on the straps at the pads' edges): 1.22% on VDD at tile 3 and 1.46% on VSS at radio 1's SRAM against 2.0%
+2026-12-24-signoff-txdfe_top-ir-5,2026-12-24,txdfe_top,signoff,,,,,,,,top-route-13 with the feed file of 6121aff,--only ir -j2 with 144 VDD and 141 VSS feed points (only straps a pad covers across their width): 1.48% on VDD at tile 9 and 1.46% on VSS at radio 1's SRAM against 2.0%
