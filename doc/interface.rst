@@ -232,7 +232,7 @@ plan, Packets and swaps). A swap meant for the strobe at the ports in cycle s mu
 s - 1. The strobe takes the shadow registers as they stand after every beat that reached the tile's ports before its
 own cycle. A second swap before that strobe leaves one swap pending, with the shadow set as it is then, and the NCO
 words are taken if either swap carried ``cfg_swap_nco``. Swaps that a tile applies must be at least 4
-``NOTCH_SECTIONS`` cycles apart. The packet lead of 16 cycles ensures this, because a packet's first strobe must come
+``NOTCH_SECTIONS`` cycles apart. The packet lead of 16 cycles ensures this, given that a packet's first strobe must come
 before its radio's next packet start. The samples of a packet whose first strobe comes later are not specified.
 
 APB register map
