@@ -88,6 +88,8 @@ What was not run
   feeds give the figures of txdfe_top-8 to the digit (1.22% at tile 3, 1.46% at radio 1's SRAM), so the five ECO
   rounds did not move the drop at that resolution, but this is a comparison of two databases, not a measurement of
   the signed-off one. The top's sign-off with the new feeds needs the rebuilt top's five ECO rounds (about 1.5 h
-  each on 11 to 14 threads) and then its run.
+  each on 11 to 14 threads) and then its run. The rebuild's first round repeats eco-route-8 (3,023 / 664 / 575 /
+  9 / 0 violations, 633,894 um, 1 h 23 min on 11 threads); the second was stopped in its repair, before it wrote a
+  database.
 * No full sign-off run of the top was made here. The ir check's items pass in both runs, which report SIGNOFF
   PARTIAL because ``--only`` leaves the other checks out.
