@@ -128,7 +128,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-24-signoff-release-txdfe_top_leakage,2026-12-24,txdfe_top,signoff,10.0,,10.2,,0,3463,12905,04b6ead (release build),signoff run --release at -j7 by make signoff (about 80 min): SIGNOFF PASS with 31 checks (levels frozen goals record lock drc lvs among them); power 267.85 mW; every figure equals txdfe_top_leakage-2; it reads the recovered tile whose GDS the build did not stream again after its run
 2026-12-24-tile-route-5,2026-12-24,txdfe_tile,6_final,,,,0,0,,,2b48e01,tile rebuilt from a clean build folder on a replaced machine (8 threads): detailed routing 10959/1296/836/23/3/3/0 and 143957 um as tile-route-4; synthesis to views in 57 min
 2026-12-24-signoff-txdfe_tile-10,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,8305d8f (tile of tile-route-5),make signoff-run-txdfe_tile at -j4 (23 min): SIGNOFF PASS with 28 checks; every figure equals txdfe_tile-8; mutants 30 of 30 and 20 of 20 caught
-2026-12-24-top-route-13,2026-12-24,txdfe_top,6_final,,,,0,0,,12905,2b48e01 with tile-route-5,top rebuilt through the flow's finish on 14 threads: detailed routing 8305/1586/1129/267/93/9/2 then 2 to its last pass and 633125 um as top-route-12 in 1 h 17 min; no ECO round
+2026-12-24-top-route-13,2026-12-24,txdfe_top,6_final,,,,0,2,,12905,2b48e01 with tile-route-5,top rebuilt through the flow's finish on 14 threads: detailed routing 8305/1586/1129/267/93/9/2 then 2 to its last pass and 633125 um as top-route-12 in 1 h 17 min; no ECO round
 2026-12-24-signoff-txdfe_top-ir-4,2026-12-24,txdfe_top,signoff,,,,,,,,top-route-13 with the feed file of 2b48e01,--only ir -j2 with 288 VDD and 141 VSS feed points (VDD also on the straps at the pads' edges): 1.22% on VDD at tile 3 and 1.46% on VSS at radio 1's SRAM against 2.0%
 2026-12-24-signoff-txdfe_top-ir-5,2026-12-24,txdfe_top,signoff,,,,,,,,top-route-13 with the feed file of 6121aff,--only ir -j2 with 144 VDD and 141 VSS feed points (only straps a pad covers across their width): 1.48% on VDD at tile 9 and 1.46% on VSS at radio 1's SRAM against 2.0%
 2026-12-24-top-eco-rebuild-1,2026-12-24,txdfe_top,7_eco,,,,,0,,,flow of 2b48e01 on top-route-13,first ECO round on the rebuilt top (make <results>/7_eco.done chain on 11 threads beside other runs; 20:21 to 21:44 UTC): detailed routing 3023/664/575/9/0 and 633894 um as eco-route-8; the second round was stopped in its repair before it wrote any database
