@@ -132,3 +132,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-24-signoff-txdfe_top-ir-4,2026-12-24,txdfe_top,signoff,,,,,,,,top-route-13 with the feed file of 2b48e01,--only ir -j2 with 288 VDD and 141 VSS feed points (VDD also on the straps at the pads' edges): 1.22% on VDD at tile 3 and 1.46% on VSS at radio 1's SRAM against 2.0%
 2026-12-24-signoff-txdfe_top-ir-5,2026-12-24,txdfe_top,signoff,,,,,,,,top-route-13 with the feed file of 6121aff,--only ir -j2 with 144 VDD and 141 VSS feed points (only straps a pad covers across their width): 1.48% on VDD at tile 9 and 1.46% on VSS at radio 1's SRAM against 2.0%
 2026-12-24-top-eco-rebuild-1,2026-12-24,txdfe_top,7_eco,,,,,0,,,flow of 2b48e01 on top-route-13,first ECO round on the rebuilt top (make <results>/7_eco.done chain on 11 threads beside other runs; 20:21 to 21:44 UTC): detailed routing 3023/664/575/9/0 and 633894 um as eco-route-8; the second round was stopped in its repair before it wrote any database
+2026-12-24-top-eco-rebuild-2,2026-12-24,txdfe_top,7_eco_2,,,,,0,,,flow of 2b48e01 on top-eco-rebuild-1,second ECO round resumed from the first (make <results>/7_eco_5.done on 14 threads; 22:20 to 23:24 UTC with its report): 52 hold buffers; 295 nets; detailed routing 1363/374/356/0 and 633902 um as eco-route-9
+2026-12-24-tile-leakage-rebuild,2026-12-24,txdfe_tile,7_leakage,,,,,,,38473,flow of 2b48e01 on tile-route-5 (variant leak),leakage recovery and the three views on 1 thread beside the top's ECO (22:20 to about 23:00 UTC): 5379 cells changed and 355 taken back as tile-leakage-r3
+2026-12-24-signoff-txdfe_tile_leakage-4,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,tile-leakage-rebuild (flow of 2b48e01),make signoff-run-txdfe_tile_leakage at -j1 beside the top's ECO (93 min): SIGNOFF PASS with 29 checks; power 14.722 mW; figures equal txdfe_tile_leakage-3
+2026-12-25-top-eco-rebuild-3,2026-12-25,txdfe_top,7_eco_3,,,,,0,,,flow of 2b48e01 on top-eco-rebuild-2,third ECO round on 14 threads (23:24 to 00:32 UTC with its report): taps 20.8 ps apart before 11 delay buffers; detailed routing 541/283/265/2/2/0 and 633922 um as eco-route-10
