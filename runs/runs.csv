@@ -136,3 +136,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-24-tile-leakage-rebuild,2026-12-24,txdfe_tile,7_leakage,,,,,,,38473,flow of 2b48e01 on tile-route-5 (variant leak),leakage recovery and the three views on 1 thread beside the top's ECO (22:20 to about 23:00 UTC): 5379 cells changed and 355 taken back as tile-leakage-r3
 2026-12-24-signoff-txdfe_tile_leakage-4,2026-12-24,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,tile-leakage-rebuild (flow of 2b48e01),make signoff-run-txdfe_tile_leakage at -j1 beside the top's ECO (93 min): SIGNOFF PASS with 29 checks; power 14.722 mW; figures equal txdfe_tile_leakage-3
 2026-12-25-top-eco-rebuild-3,2026-12-25,txdfe_top,7_eco_3,,,,,0,,,flow of 2b48e01 on top-eco-rebuild-2,third ECO round on 14 threads (23:24 to 00:32 UTC with its report): taps 20.8 ps apart before 11 delay buffers; detailed routing 541/283/265/2/2/0 and 633922 um as eco-route-10
+2026-12-25-top-eco-rebuild-4,2026-12-25,txdfe_top,7_eco_4,,,,,0,,,flow of 2b48e01 on top-eco-rebuild-3,fourth ECO round on 14 threads (00:32 to about 02:05 UTC with its report): tap trim removes 16 delay buffers (latest tap 371.6 ps aim 352.5 ps); 23 hold buffers; 455 nets; detailed routing 946/402/361/74/19/9/3/3/0 and 634847 um as eco-route-11; the fifth round finds the same two detoured nets (436.6 and 449.8 um)
+2026-12-25-top-eco-rebuild-5,2026-12-25,txdfe_top,7_eco_5,,,,,0,,12905,flow of 2b48e01 on top-eco-rebuild-4,fifth ECO round on 14 threads (about 02:05 to 03:20 UTC with its report and GDS): the two detoured nets routed again in their pin box; one repeater on a clock net; 9 nets; detailed routing 480/284/263/15/15/0 and 634065 um as eco-route-13; no router marker
