@@ -81,15 +81,60 @@ runs/2026-12-24-top-ir-feeds-vdd.png shows the VDD drop at every cell and macro 
 scripts/drop_map.py from each run's ir/VDD.voltage.csv. The white marks in both panels are the 144 feed points of the
 new file. With one strap fed per pad the south row of tiles drops most.
 
+Signed-off top
+--------------
+
+The rebuilt top then ran its five ECO rounds with ``make <top results>/7_eco_5.done`` (the first on 11 threads, the
+others on 14, about 1 h to 1 h 35 min each with the flow's report and GDS). Each round made the record's edits by
+count and routed with the record's passes: eco-route-8 to eco-route-11, and the fifth round 480 / 284 / 263 / 15 /
+15 / 0 violations and 634,065 um, as eco-route-13. The database so rebuilt is eco-route-13 again, and its sign-off run
+txdfe_top-9 (``make signoff-run-txdfe_top SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``, 03:21 to 04:08 UTC) reads the feed file
+of 6121aff:
+
+.. code-block:: text
+
+   signoff 1.6d: txdfe_top (block, asap7)
+   PASS  ir           2 of 2 items passed, 512 s
+           note: static, with ideal supplies: VDD at the 144 points of power.sources; VSS at the 141 points of power.sources
+   PASS  drc          3 of 3 items passed, 2861 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=272 period_ns=0.9375 setup_slack_ns=0.009999 hold_slack_ns=0.006565 ...
+   SIGNOFF PASS txdfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Static drop of the signed-off top (eco-route-13)
+   :header-rows: 1
+
+   * - rail
+     - feed points, before
+     - drop, before (txdfe_top-8)
+     - feed points, after
+     - drop, after (txdfe_top-9)
+     - top's share
+   * - VDD
+     - 288
+     - 1.22% (8.6 mV, tile 3)
+     - 144
+     - 1.48% (10.3 mV, tile 9)
+     - 2.0%
+   * - VSS
+     - 141
+     - 1.46% (10.2 mV, radio 1's SRAM)
+     - 141
+     - 1.46% (10.2 mV, radio 1's SRAM)
+     - 2.0%
+
+The worst points, from each rail's ir/VDD.voltage.csv and ir/VSS.voltage.csv of txdfe_top-9, are 10.34 mV (1.4773%)
+at tile 9 on VDD and 10.19 mV (1.4554%) at radio 1's SRAM on VSS, against 1.4771% and 1.4553% on top-route-13: the
+five ECO rounds move the drop by less than 0.001 points. With the tile's 0.30% and 0.24% the two levels add up to
+1.78% on VDD and 1.70% on VSS, within the specification's 3%.
+
+Every other figure of txdfe_top-8 is repeated (setup +10.0 ps, hold +6.6 ps, 272.00 mW, 634,065 um of wire), so the
+run wrote runs/signoff.csv with no change. Its levels item reads the tile's GDS that txdfe_tile-10 judged.
+
 What was not run
 ----------------
 
-* The signed-off top (eco-route-13, txdfe_top-8) has not been analysed with the new feeds. On top-route-13 the old
-  feeds give the figures of txdfe_top-8 to the digit (1.22% at tile 3, 1.46% at radio 1's SRAM), so the five ECO
-  rounds did not move the drop at that resolution, but this is a comparison of two databases, not a measurement of
-  the signed-off one. The top's sign-off with the new feeds needs the rebuilt top's five ECO rounds (about 1.5 h
-  each on 11 to 14 threads) and then its run. The rebuild's first round repeats eco-route-8 (3,023 / 664 / 575 /
-  9 / 0 violations, 633,894 um, 1 h 23 min on 11 threads); the second was stopped in its repair, before it wrote a
-  database.
-* No full sign-off run of the top was made here. The ir check's items pass in both runs, which report SIGNOFF
-  PARTIAL because ``--only`` leaves the other checks out.
+* The recovered top (txdfe_top_leakage-2) was signed off with the old feed file and has not been analysed with the
+  new one.
+* The analyses on top-route-13 above ran with ``--only ir``, and report SIGNOFF PARTIAL because the other checks are
+  left out; txdfe_top-9 is the full run.

@@ -138,3 +138,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-25-top-eco-rebuild-3,2026-12-25,txdfe_top,7_eco_3,,,,,0,,,flow of 2b48e01 on top-eco-rebuild-2,third ECO round on 14 threads (23:24 to 00:32 UTC with its report): taps 20.8 ps apart before 11 delay buffers; detailed routing 541/283/265/2/2/0 and 633922 um as eco-route-10
 2026-12-25-top-eco-rebuild-4,2026-12-25,txdfe_top,7_eco_4,,,,,0,,,flow of 2b48e01 on top-eco-rebuild-3,fourth ECO round on 14 threads (00:32 to about 02:05 UTC with its report): tap trim removes 16 delay buffers (latest tap 371.6 ps aim 352.5 ps); 23 hold buffers; 455 nets; detailed routing 946/402/361/74/19/9/3/3/0 and 634847 um as eco-route-11; the fifth round finds the same two detoured nets (436.6 and 449.8 um)
 2026-12-25-top-eco-rebuild-5,2026-12-25,txdfe_top,7_eco_5,,,,,0,,12905,flow of 2b48e01 on top-eco-rebuild-4,fifth ECO round on 14 threads (about 02:05 to 03:20 UTC with its report and GDS): the two detoured nets routed again in their pin box; one repeater on a clock net; 9 nets; detailed routing 480/284/263/15/15/0 and 634065 um as eco-route-13; no router marker
+2026-12-25-top-leakage-rebuild,2026-12-25,txdfe_top,7_leakage,,,,,,,22936,flow of 2b48e01 on top-eco-rebuild-5 (variant leak),make <leak results>/7_leakage.done on 4 threads (03:21 to 03:30 UTC) on the recovered tile of tile-leakage-rebuild: 6803 cells changed and 15 taken back as top-leakage-r7j
+2026-12-25-signoff-txdfe_top-9,2026-12-25,txdfe_top,signoff,10.0,,6.6,,0,3463,12905,top-eco-rebuild-5 (d4fe7bf; feed file of 6121aff),make signoff-run-txdfe_top at -j8 with --record beside the top leakage stage and run (48 min): SIGNOFF PASS with 29 checks; IR 1.48% VDD (10.34 mV at tile 9) and 1.46% VSS (10.19 mV at radio 1 SRAM) on 144 and 141 feed points; setup +10.0 hold +6.6 ps; power 272.00 mW; every figure of txdfe_top-8; runs/signoff.csv unchanged

@@ -14,9 +14,9 @@ strips, the APB slave, the NCO registers and two coefficient loaders with their 
 Both levels say SIGNOFF PASS, each on its own database, and both are recovered to their Vt mix and signed off as
 recovered, the top on the recovered tile's views: the tile as txdfe_tile-8 and txdfe_tile_leakage-3 on tile-route-4,
 the top as txdfe_top-8 and txdfe_top_leakage-2 on eco-route-13, the fifth round of its ECO (records in runs/signoff.csv
-and runs/2026-12-23-top-eco-round5.rst). The hand-off views build from the recovered databases. The signed-off
-top's IR figure counted VDD feeds that the bumps cannot make, and the top has been analysed with true feeds only before
-its ECO rounds (see What is closed and what is open).
+and runs/2026-12-23-top-eco-round5.rst). The hand-off views build from the recovered databases. Rebuilt from a clean
+build folder, the closed top repeats eco-route-13 and says SIGNOFF PASS again with each bump feeding only the M9
+straps that its pad covers (txdfe_top-9, runs/2026-12-24-top-ir-feeds.rst).
 
 Release 1.0 is not yet declared. Its build is one `make signoff` from a clean checkout of commit 04b6ead with the
 release bars (runs/2026-12-23-release-build.rst). It has signed off the tile and the recovered tile at those bars
@@ -50,7 +50,7 @@ build's; the top's are the record's until the release build's top runs are in.
 | TT leakage before and after recovery | lower after | 84.05 to 46.17 uW | 304.81 to 287.09 uW; block 1.650 to 1.026 mW | vt-report-r7j |
 | power on the sustained workload, TT | below the closed database's | 14.976 to 14.722 mW | 272.00 to 267.85 mW | release-txdfe_tile-2 and -leakage-2; txdfe_top-8 and txdfe_top_leakage-2 |
 | insertion and skew over both levels | <= 590 ps, <= 100 ps | | 589.9 ps, 81.0 ps at SS (416.4 and 61.1 ps at FF) | flat-timing-txdfe_top-8 |
-| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.24% VSS | 1.48% VDD, 1.46% VSS on the routed top before its ECO rounds | release-txdfe_tile-2; txdfe_top-ir-5 (6121aff) |
+| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.24% VSS | 1.48% VDD, 1.46% VSS | release-txdfe_tile-2; txdfe_top-9 (d4fe7bf) |
 | size | about 28,000 cells (tile), 13,000 (top) | 38,473 cells at synthesis | 12,905 cells, 16 tiles and 2 SRAMs | release-txdfe_tile-2; txdfe_top-8 |
 | outline | <= 9,820 um2 (tile), 217,600 um2 (top) | 9,712.1 um2 | 933.3 x 230.0 um, 214,706 um2 | the same |
 | DRC, LVS, equivalence, routing | clean | pass | pass | the same |
@@ -102,7 +102,7 @@ uncertainty, scan flops and clock gates. Routed figures are sign-off's, from ext
 | | | 344.3 ps, 19.7 ps between tiles, after the ECO's tap balance and slew repeaters | flat-timing on txdfe_top-5 (eco-route-9) |
 | | | 326.3 ps, 51.9 ps between tiles as routed; 14.7 ps at global route on the same tree | flat-timing on top-route-6; top-grt-balance-trial |
 | static IR drop | <= 3% (1.0% tile, 2.0% top) | tile 0.23% VDD, 0.26% VSS | txdfe_tile-ir (tile of b707704); ir passes in txdfe_tile-6 |
-| | | top 1.48% VDD, 1.46% VSS with each pad feeding only the straps that it covers across their width; 1.22% and 1.46% on the same database with VDD also fed on the straps at the pads' edges | txdfe_top-ir-5 and txdfe_top-ir-4 on top-route-13 (6121aff) |
+| | | top 1.48% VDD, 1.46% VSS on the signed-off top with each pad feeding only the straps that it covers across their width; 1.22% and 1.46% with VDD also fed on the straps at the pads' edges; the same figures on the routed top before its ECO rounds | txdfe_top-9 (d4fe7bf) and txdfe_top-8 on eco-route-13; txdfe_top-ir-5 and txdfe_top-ir-4 on top-route-13 (6121aff) |
 | | | top 1.22% VDD, 1.46% VSS on the routed top of the column-stage RTL with the present grid and the edge feeds (3.36% and 3.98% on b707704 with the old grid) | txdfe_top-2p on top-route-12; txdfe_top-1 |
 | tile size | about 28,000 cells | 38,473 cells at synthesis, 5,617 um2 of cells in a 98.55 um square | txdfe_tile-6 |
 | top's own logic | about 13,000 cells | 12,905 cells at synthesis, 16 tiles and 2 SRAMs | txdfe_top-2 on top-route-12 |
@@ -164,18 +164,18 @@ Closed:
 * The top on the RTL of the column stages, signed off: SIGNOFF PASS with 29 checks in both modes at every corner
   (txdfe_top-8, recorded), after five rounds of its ECO over the whole die: setup +10.0 ps at SS, hold +6.6 ps,
   clock-pin slew 54.8 ps at TT, port skew 38.5 ps at SS, power 272.00 mW, no routing marker
-  (runs/2026-12-23-top-eco-round5.rst). The third round's top signed off before (txdfe_top-6).
+  (runs/2026-12-23-top-eco-round5.rst). The third round's top signed off before (txdfe_top-6). Rebuilt from a
+  clean build folder, the same database says SIGNOFF PASS again with each bump feeding only the M9 straps that its
+  pad covers: static drop 1.48% on VDD and 1.46% on VSS against the top's 2.0% (txdfe_top-9, recorded,
+  runs/2026-12-24-top-ir-feeds.rst).
 * Our own checks: scan shift simulation of every chain, the four-state reset check in Icarus, flat timing, insertion
   delay and skew, Vt mix and leakage before and after recovery, and utilization, each shown failing on a bad input.
 * The integration notes (doc/integration.rst) and the model's hand-off note (model/README.rst).
 
 Open (signoff/pending lists each miss with its figure):
 
-* The signed-off top's IR figure (txdfe_top-8, 1.22% on VDD) counted a second VDD feed under each pad on a strap
-  that the pad touches only at its edge. With each pad feeding only the straps that it covers across their width,
-  the routed top before its ECO rounds reads 1.48% on VDD and 1.46% on VSS against the top's 2.0% (txdfe_top-ir-5,
-  runs/2026-12-24-top-ir-feeds.rst). The signed-off top has not been analysed with these feeds. That needs the rebuilt
-  top's five ECO rounds and its sign-off run.
+* The recovered top (txdfe_top_leakage-2) was signed off with the earlier feed file, which also fed VDD on the
+  straps at the pads' edges, and has not been analysed with the present feeds.
 
 * The top's ECO runs five rounds over the whole die, and the signed-off database was made round by round on one
   copy of top-route-12 as the scripts changed (the records name each round's commit). The fourth round
