@@ -507,7 +507,7 @@ It assumes ideal supplies at the bump pads, so the drop in the package and the c
    * - top, fed at the bump sites
      - 2.0%
      - 1.48% on VDD (10.3 mV, at tile 9), 1.46% on VSS (10.2 mV, at radio 1's SRAM)
-     - txdfe_top-9, on the signed-off top
+     - txdfe_top-9, on the signed-off top; 1.45% on both rails recovered (txdfe_top_leakage-3)
 
 Added together, the worst drops of the two levels come to 1.78% on VDD and 1.70% on VSS, within the specification's
 3%.
@@ -650,8 +650,6 @@ The block is not yet signed off as a whole. The items that matter at the block's
 * Radio 1's coefficient write data is a two-cycle path in the top SDC (section RADIO SRAM ACCESS REGISTERS), from
   ``u_cross.command_held`` to the access registers beside SRAM 1. A chip-level timing run must read the top SDC, or
   carry the same multicycle, or it times the path in one cycle.
-* The recovered top (txdfe_top_leakage-2) was signed off with the earlier feed points, which also fed VDD on the
-  straps at the pads' edges, and has not been analysed with the present ones.
 * Sign-off counts each SRAM at 8.0 mW in power and IR drop, its own 5 mW plus 3.0 mW from the Liberty view, which is
   pessimistic against the specification's 5 mW.
 * Of the port registers, 186 of the 200 modem registers of the south row's chains and 521 of the 672 DAC registers of

@@ -131,10 +131,20 @@ five ECO rounds move the drop by less than 0.001 points. With the tile's 0.30% a
 Every other figure of txdfe_top-8 is repeated (setup +10.0 ps, hold +6.6 ps, 272.00 mW, 634,065 um of wire), so the
 run wrote runs/signoff.csv with no change. Its levels item reads the tile's GDS that txdfe_tile-10 judged.
 
+Recovered top
+-------------
+
+The recovered tile and top were built again on these databases (tile-leakage-rebuild: 5,379 cells changed and 355
+taken back; top-leakage-rebuild: 6,803 changed and 15 taken back; as tile-leakage-r3 and top-leakage-r7j). The
+recovered tile's run txdfe_tile_leakage-4 says SIGNOFF PASS with 29 checks at 14.722 mW, and the recovered top's
+run txdfe_top_leakage-3 (``make signoff-run-txdfe_top_leakage SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record``, 03:30 to
+04:25 UTC, beside txdfe_top-9) says SIGNOFF PASS with 30 checks, levels and goals among them, on the same 144 and
+141 feed points: VDD 10.17 mV (1.4524%) at tile 9, VSS 10.16 mV (1.4517%) at radio 1's SRAM. Each tile counts
+there with its recovered run's 14.72 mW. Setup +10.0 ps, hold +10.2 ps and 267.85 mW repeat txdfe_top_leakage-2,
+and runs/signoff.csv did not change.
+
 What was not run
 ----------------
 
-* The recovered top (txdfe_top_leakage-2) was signed off with the old feed file and has not been analysed with the
-  new one.
 * The analyses on top-route-13 above ran with ``--only ir``, and report SIGNOFF PARTIAL because the other checks are
   left out; txdfe_top-9 is the full run.

@@ -140,3 +140,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-25-top-eco-rebuild-5,2026-12-25,txdfe_top,7_eco_5,,,,,0,,12905,flow of 2b48e01 on top-eco-rebuild-4,fifth ECO round on 14 threads (about 02:05 to 03:20 UTC with its report and GDS): the two detoured nets routed again in their pin box; one repeater on a clock net; 9 nets; detailed routing 480/284/263/15/15/0 and 634065 um as eco-route-13; no router marker
 2026-12-25-top-leakage-rebuild,2026-12-25,txdfe_top,7_leakage,,,,,,,22936,flow of 2b48e01 on top-eco-rebuild-5 (variant leak),make <leak results>/7_leakage.done on 4 threads (03:21 to 03:30 UTC) on the recovered tile of tile-leakage-rebuild: 6803 cells changed and 15 taken back as top-leakage-r7j
 2026-12-25-signoff-txdfe_top-9,2026-12-25,txdfe_top,signoff,10.0,,6.6,,0,3463,12905,top-eco-rebuild-5 (d4fe7bf; feed file of 6121aff),make signoff-run-txdfe_top at -j8 with --record beside the top leakage stage and run (48 min): SIGNOFF PASS with 29 checks; IR 1.48% VDD (10.34 mV at tile 9) and 1.46% VSS (10.19 mV at radio 1 SRAM) on 144 and 141 feed points; setup +10.0 hold +6.6 ps; power 272.00 mW; every figure of txdfe_top-8; runs/signoff.csv unchanged
+2026-12-25-signoff-txdfe_top_leakage-3,2026-12-25,txdfe_top,signoff,10.0,,10.2,,0,3463,12905,top-leakage-rebuild with tile-leakage-rebuild (d4fe7bf; feed file of 6121aff),make signoff-run-txdfe_top_leakage at -j7 with --record beside txdfe_top-9 (55 min): SIGNOFF PASS with 30 checks (levels goals drc lvs ir among them); IR 1.45% VDD (10.17 mV at tile 9) and 1.45% VSS (10.16 mV at radio 1 SRAM) on 144 and 141 feed points; power 267.85 mW; every figure of txdfe_top_leakage-2; runs/signoff.csv unchanged

@@ -16,7 +16,8 @@ recovered, the top on the recovered tile's views: the tile as txdfe_tile-8 and t
 the top as txdfe_top-8 and txdfe_top_leakage-2 on eco-route-13, the fifth round of its ECO (records in runs/signoff.csv
 and runs/2026-12-23-top-eco-round5.rst). The hand-off views build from the recovered databases. Rebuilt from a clean
 build folder, the closed top repeats eco-route-13 and says SIGNOFF PASS again with each bump feeding only the M9
-straps that its pad covers (txdfe_top-9, runs/2026-12-24-top-ir-feeds.rst).
+straps that its pad covers (txdfe_top-9), and so does the recovered top (txdfe_top_leakage-3)
+(runs/2026-12-24-top-ir-feeds.rst).
 
 Release 1.0 is not yet declared. Its build is one `make signoff` from a clean checkout of commit 04b6ead with the
 release bars (runs/2026-12-23-release-build.rst). It has signed off the tile and the recovered tile at those bars
@@ -50,7 +51,7 @@ build's; the top's are the record's until the release build's top runs are in.
 | TT leakage before and after recovery | lower after | 84.05 to 46.17 uW | 304.81 to 287.09 uW; block 1.650 to 1.026 mW | vt-report-r7j |
 | power on the sustained workload, TT | below the closed database's | 14.976 to 14.722 mW | 272.00 to 267.85 mW | release-txdfe_tile-2 and -leakage-2; txdfe_top-8 and txdfe_top_leakage-2 |
 | insertion and skew over both levels | <= 590 ps, <= 100 ps | | 589.9 ps, 81.0 ps at SS (416.4 and 61.1 ps at FF) | flat-timing-txdfe_top-8 |
-| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.24% VSS | 1.48% VDD, 1.46% VSS | release-txdfe_tile-2; txdfe_top-9 (d4fe7bf) |
+| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.24% VSS | 1.48% VDD, 1.46% VSS; 1.45% and 1.45% recovered | release-txdfe_tile-2; txdfe_top-9 and txdfe_top_leakage-3 (d4fe7bf) |
 | size | about 28,000 cells (tile), 13,000 (top) | 38,473 cells at synthesis | 12,905 cells, 16 tiles and 2 SRAMs | release-txdfe_tile-2; txdfe_top-8 |
 | outline | <= 9,820 um2 (tile), 217,600 um2 (top) | 9,712.1 um2 | 933.3 x 230.0 um, 214,706 um2 | the same |
 | DRC, LVS, equivalence, routing | clean | pass | pass | the same |
@@ -167,15 +168,14 @@ Closed:
   (runs/2026-12-23-top-eco-round5.rst). The third round's top signed off before (txdfe_top-6). Rebuilt from a
   clean build folder, the same database says SIGNOFF PASS again with each bump feeding only the M9 straps that its
   pad covers: static drop 1.48% on VDD and 1.46% on VSS against the top's 2.0% (txdfe_top-9, recorded,
-  runs/2026-12-24-top-ir-feeds.rst).
+  runs/2026-12-24-top-ir-feeds.rst). The recovered top, rebuilt on the rebuilt recovered tile
+  (txdfe_tile_leakage-4), says SIGNOFF PASS with 30 checks and reads 1.45% on both rails (txdfe_top_leakage-3,
+  recorded), with every other figure of txdfe_top_leakage-2.
 * Our own checks: scan shift simulation of every chain, the four-state reset check in Icarus, flat timing, insertion
   delay and skew, Vt mix and leakage before and after recovery, and utilization, each shown failing on a bad input.
 * The integration notes (doc/integration.rst) and the model's hand-off note (model/README.rst).
 
 Open (signoff/pending lists each miss with its figure):
-
-* The recovered top (txdfe_top_leakage-2) was signed off with the earlier feed file, which also fed VDD on the
-  straps at the pads' edges, and has not been analysed with the present feeds.
 
 * The top's ECO runs five rounds over the whole die, and the signed-off database was made round by round on one
   copy of top-route-12 as the scripts changed (the records name each round's commit). The fourth round
