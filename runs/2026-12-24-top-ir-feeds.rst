@@ -87,9 +87,9 @@ Signed-off top
 The rebuilt top then ran its five ECO rounds with ``make <top results>/7_eco_5.done`` (the first on 11 threads, the
 others on 14, about 1 h to 1 h 35 min each with the flow's report and GDS). Each round made the record's edits by
 count and routed with the record's passes: eco-route-8 to eco-route-11, and the fifth round 480 / 284 / 263 / 15 /
-15 / 0 violations and 634,065 um, as eco-route-13. The database so rebuilt is eco-route-13 again, and its sign-off run
-txdfe_top-9 (``make signoff-run-txdfe_top SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``, 03:21 to 04:08 UTC) reads the feed file
-of 6121aff:
+15 / 0 violations and 634,065 um, as eco-route-13. The database so rebuilt is eco-route-13 again, and its sign-off
+run txdfe_top-9 (``make signoff-run-txdfe_top SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``, 03:21 to 04:08 UTC) reads
+the feed file of 6121aff:
 
 .. code-block:: text
 
