@@ -344,10 +344,10 @@ NCO words are staged in ``NCO_FREQ[c]`` and ``NCO_OFFSET[c]`` and moved to a rad
 before the packet's first strobe at the modem port. In that time the loader reads the set, derives the squared pole,
 broadcasts the set to the radio's eight tiles and issues the swap, which lands on that strobe in all eight tiles. A
 strobe that comes earlier than the lead is still filtered with the previous set. A first strobe that comes later is
-allowed, and the swap waits for it, but a packet's first strobe must come before its radio's next packet start. The
-samples of a packet whose first strobe comes later are not specified. A second packet start on the same radio within
-one lead of the first is ignored and sets the radio's ``start_overrun`` status bit. The lead and the load's step
-cycles are given under Figures that follow the RTL.
+allowed, and the swap waits for it, but a packet's first strobe must come no more than two cycles after its radio's next
+accepted packet start. The samples of a packet whose first strobe comes later are not specified. A second packet start
+on the same radio within one lead of the first is ignored and sets the radio's ``start_overrun`` status bit. The lead
+and the load's step cycles are given under Figures that follow the RTL.
 
 Scan
 ----

@@ -225,15 +225,15 @@ two tiles.
      - frequency [23:0], offset [47:24]
      - the tile whose ``chain_index`` is k, NCO shadow
 
-Bits not listed are zero. Beats for a section that the build does not have are ignored. The tile registers
-``cfg_swap`` and ``cfg_swap_nco`` on entry, so a swap at the ports in cycle t sets a pending flag in the tile from cycle
-t + 1 on, and the first strobe that the tile accepts while the flag is set becomes the first sample of a packet (see the
-plan, Packets and swaps). A swap meant for the strobe at the ports in cycle s must therefore reach the ports by cycle
-s - 1. The strobe takes the shadow registers as they stand after every beat that reached the tile's ports before its
-own cycle. A second swap before that strobe leaves one swap pending, with the shadow set as it is then, and the NCO
-words are taken if either swap carried ``cfg_swap_nco``. Swaps that a tile applies must be at least 4
-``NOTCH_SECTIONS`` cycles apart. The packet lead of 16 cycles ensures this, given that a packet's first strobe must come
-before its radio's next packet start. The samples of a packet whose first strobe comes later are not specified.
+Bits not listed are zero. Beats for a section that the build does not have are ignored. The tile registers ``cfg_swap``
+and ``cfg_swap_nco`` on entry, so a swap at the ports in cycle t sets a pending flag in the tile from cycle t + 1 on,
+and the first strobe that the tile accepts while the flag is set becomes the first sample of a packet (see the plan,
+Packets and swaps). A swap meant for the strobe at the ports in cycle s must therefore reach the ports by cycle s - 1.
+The strobe takes the shadow registers as they stand after every beat that reached the tile's ports before its own cycle.
+A second swap before that strobe leaves one swap pending, with the shadow set as it is then, and the NCO words are taken
+if either swap carried ``cfg_swap_nco``. Swaps that a tile applies must be at least 4 ``NOTCH_SECTIONS`` cycles apart.
+The packet lead of 16 cycles ensures this, given that a packet's first strobe must come no more than two cycles after
+its radio's next accepted packet start. The samples of a packet whose first strobe comes later are not specified.
 
 APB register map
 ----------------
