@@ -78,12 +78,15 @@ tile-route: tile-cts
 	$(TILE) route
 
 # The last violations are fixed by an ECO on the routed tile, with its routed
-# parasitics, and the final views are written again from it.
+# parasitics, and the final views are written again from it. The flow's finish
+# runs only inside this rule: its GDS merge has a phony prerequisite, so each
+# call streams the GDS again, with a new checksum that no sign-off run has
+# judged. The GDS is therefore streamed once per routed database.
 tile-final: tile-route
-	$(TILE) finish
 	$(MAKE) --no-print-directory $(TILE_RESULTS)/7_eco.done
 
 $(TILE_RESULTS)/7_eco.done: $(TILE_RESULTS)/5_route.odb flow/scripts/eco.tcl
+	$(TILE) finish
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(TILE) do-6_report do-gds
 	touch $@
@@ -188,8 +191,8 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 # session picks the port budgets' reference register for SS and FF together
 # and sign-off at each corner alone (eco-route-8: one modem input at -6.6 ps
 # at FF, three DAC registers 0.15 ps outside the window).
+# The flow's finish runs inside the first round's rule only, as at the tile.
 top-final: top-route
-	$(TOP) finish
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_5.done
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
@@ -202,6 +205,7 @@ TOP_ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.py flow/scripts/t
 	flow/scripts/top_tap_balance.tcl flow/scripts/top_grt_finish.tcl
 
 $(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
+	$(TOP) finish
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_0_clock_slew \
 		CORNERS=typ
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_ROUTE=$(TOP_ECO_ROUTE)
