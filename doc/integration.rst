@@ -657,4 +657,5 @@ The block is not yet signed off as a whole. The items that matter at the block's
 * ``make signoff`` from a clean checkout has not signed off every level: the release build of commit 04b6ead signed
   off the tile, the recovered tile and the recovered top at the release bars with the figures of record, but its
   closed top's run failed levels and record, because make streamed the tile's GDS again after the tile's runs had
-  judged it.
+  judged it. Since commit 25c1cdf the flow streams each level's GDS once per routed database; a release build of
+  that commit has not been run.

@@ -141,3 +141,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-25-top-leakage-rebuild,2026-12-25,txdfe_top,7_leakage,,,,,,,22936,flow of 2b48e01 on top-eco-rebuild-5 (variant leak),make <leak results>/7_leakage.done on 4 threads (03:21 to 03:30 UTC) on the recovered tile of tile-leakage-rebuild: 6803 cells changed and 15 taken back as top-leakage-r7j
 2026-12-25-signoff-txdfe_top-9,2026-12-25,txdfe_top,signoff,10.0,,6.6,,0,3463,12905,top-eco-rebuild-5 (d4fe7bf; feed file of 6121aff),make signoff-run-txdfe_top at -j8 with --record beside the top leakage stage and run (48 min): SIGNOFF PASS with 29 checks; IR 1.48% VDD (10.34 mV at tile 9) and 1.46% VSS (10.19 mV at radio 1 SRAM) on 144 and 141 feed points; setup +10.0 hold +6.6 ps; power 272.00 mW; every figure of txdfe_top-8; runs/signoff.csv unchanged
 2026-12-25-signoff-txdfe_top_leakage-3,2026-12-25,txdfe_top,signoff,10.0,,10.2,,0,3463,12905,top-leakage-rebuild with tile-leakage-rebuild (d4fe7bf; feed file of 6121aff),make signoff-run-txdfe_top_leakage at -j7 with --record beside txdfe_top-9 (55 min): SIGNOFF PASS with 30 checks (levels goals drc lvs ir among them); IR 1.45% VDD (10.17 mV at tile 9) and 1.45% VSS (10.16 mV at radio 1 SRAM) on 144 and 141 feed points; power 267.85 mW; every figure of txdfe_top_leakage-2; runs/signoff.csv unchanged
+2026-12-25-walk-dry-run,2026-12-25,both,walk,,,,,,,,997ce1b and 25c1cdf on the build folder of txdfe_top-9,make -n top-final with the flow inputs dated back: at 997ce1b the walk calls the flow's finish on the tile and on the top and the tile's finish lists the GDS merge; at 25c1cdf no finish and every flow target it calls has nothing to be done
+2026-12-25-tile-route-6,2026-12-25,txdfe_tile,6_final,,,,0,0,,,25c1cdf,tile built from an empty build folder of its own with finish inside the 7_eco.done rule (8 threads; 47.6 min): detailed routing 10959/1296/836/23/3/3/0 and 143957 um as tile-route-4; GDS e7da3593 streamed at 06:01:51 and unchanged after a second walk (make tile-abstract tile-leakage; 19 min) beside txdfe_tile-11
+2026-12-25-signoff-txdfe_tile-11,2026-12-25,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,25c1cdf (tile of tile-route-6),make signoff-run-txdfe_tile at -j6 in a clone without locked limits (15 min): SIGNOFF PASS with 27 checks (lock not applicable); every figure equals txdfe_tile-8; mutants 30 of 30 and 20 of 20 caught; its report's GDS checksum is the one the walk left

@@ -21,17 +21,18 @@ straps that its pad covers (txdfe_top-9), and so does the recovered top (txdfe_t
 
 Release 1.0 is not yet declared. Its build is one `make signoff` from a clean checkout of commit 04b6ead with the
 release bars (runs/2026-12-23-release-build.rst). It has signed off the tile and the recovered tile at those bars
-(release-txdfe_tile-2 and release-txdfe_tile_leakage-2, every figure equal to the record), and rebuilt the top
-through its detailed route and its first four ECO rounds, each with the counts and router passes of the record's
-round (top-route-12, eco-route-8 to eco-route-11), and its fifth round and recovery as eco-route-13 and
-top-leakage-r7j. Its top run (signoff-release-txdfe_top) says SIGNOFF FAIL on two checks with one cause in the
-build: make streams the tile's GDS again each time it walks the tile's stages, so the top's run read a tile GDS that
-no tile run had judged (levels) and left the tiles' power out of its figure (record, 32.4 against 272 mW). Its other
-28 checks pass, with setup +10.0 ps and hold +6.6 ps. The recovered top's run (signoff-release-txdfe_top_leakage)
-says SIGNOFF PASS with 31 checks, levels and record among them, with every figure equal to txdfe_top_leakage-2. The
-tile's GDS is to be streamed once per database and the closed top's run made again. The build's own checks fail only
-on the plan's split of the clock tree between the levels, with the record's figures, which signoff/pending lists, so
-the design is not signed off as a whole.
+(release-txdfe_tile-2 and release-txdfe_tile_leakage-2, every figure equal to the record), and rebuilt the top through
+its detailed route and its first four ECO rounds, each with the counts and router passes of the record's round
+(top-route-12, eco-route-8 to eco-route-11), and its fifth round and recovery as eco-route-13 and top-leakage-r7j. Its
+top run (signoff-release-txdfe_top) says SIGNOFF FAIL on two checks with one cause in the build: make streamed the
+tile's GDS again each time it walked the tile's stages, so the top's run read a tile GDS that no tile run had judged
+(levels) and left the tiles' power out of its figure (record, 32.4 against 272 mW). Its other 28 checks pass, with setup
++10.0 ps and hold +6.6 ps. The recovered top's run (signoff-release-txdfe_top_leakage) says SIGNOFF PASS with 31 checks,
+levels and record among them, with every figure equal to txdfe_top_leakage-2. Since commit 25c1cdf the flow streams each
+level's GDS once per routed database, and a walk of finished stages streams nothing
+(runs/2026-12-25-gds-stream-once.rst); no release build of that commit has been run, so the closed top's release run is
+still to be made again. The build's own checks fail only on the plan's split of the clock tree between the levels, with
+the record's figures, which signoff/pending lists, so the design is not signed off as a whole.
 
 ## Targets and results
 
@@ -192,6 +193,9 @@ Open (signoff/pending lists each miss with its figure):
   the committed scripts at once, whereas the signed-off top was made round by round as the scripts changed. All
   five rounds made the record's edits by count and routed with the record's passes. Its recovered top says SIGNOFF
   PASS; its closed top fails levels and record because make streamed the tile's GDS again after the tile's runs.
+  Since commit 25c1cdf the flow's finish runs only inside each level's first ECO rule, so the GDS is streamed once
+  per routed database (tile-route-6 and txdfe_tile-11, runs/2026-12-25-gds-stream-once.rst); the release build has
+  not been run again.
 * The top's detailed route on the region floorplan did not converge (top-route-8: 210 violations after ten passes in
   3 h 47 min). Its markers lie where the west end's logic is legalised, not over the new grid's M6 straps: every
   legalisation took the 3,229 cells round the region into it and packed its edges to full 5 um bins. With the region
