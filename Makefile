@@ -15,6 +15,16 @@ export STAMP_SINCE
 ifeq ($(MAKELEVEL),0)
 $(shell $(STAMPS) restore --variant $(VARIANT))
 endif
+# Tags what this build wrote with the digest of its inputs. Each target that
+# ends a level's stages records, so that a later checkout with the same inputs
+# takes a finished build folder as current instead of building it again.
+RECORD_STAMPS = $(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
+
+# A stage that rewrites its inputs in place (the hold sessions and each ECO
+# round) saves them when it first starts and puts them back when it runs again,
+# after a stop part way or a change to its scripts (flow/scripts/stage_state.py).
+STAGE_STATE = python3 flow/scripts/stage_state.py begin
+ECO_STATE := 6_1_fill.odb 6_1_fill.sdc 6_final.spef
 
 # The platform's list again, plus DFFHQx4: Yosys would map every flop to it,
 # and it has no scan twin. It must be given here, the platform overwrites it.
@@ -84,9 +94,11 @@ tile-route: tile-cts
 # judged. The GDS is therefore streamed once per routed database.
 tile-final: tile-route
 	$(MAKE) --no-print-directory $(TILE_RESULTS)/7_eco.done
+	$(RECORD_STAMPS)
 
 $(TILE_RESULTS)/7_eco.done: $(TILE_RESULTS)/5_route.odb flow/scripts/eco.tcl
 	$(TILE) finish
+	$(STAGE_STATE) --dir $(TILE_RESULTS) --stage 7_eco --after $(TILE_RESULTS)/5_route.odb -- $(ECO_STATE)
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(TILE) do-6_report do-gds
 	touch $@
@@ -105,6 +117,7 @@ $(TILE_RESULTS)/txdfe_tile_%.lib: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb fl
 
 tile-abstract: $(TILE_ABSTRACT_STAGE)
 	$(MAKE) --no-print-directory $(TILE_VIEWS)
+	$(RECORD_STAMPS)
 
 tile-picture:
 	$(call layout_picture,$(TILE_RESULTS)/3_place.odb,$(TILE_WORK)/txdfe_tile_place.png)
@@ -113,7 +126,7 @@ tile-final-picture:
 	$(call layout_picture,$(TILE_RESULTS)/6_final.odb,$(TILE_WORK)/txdfe_tile_final.png)
 
 tile: tile-place-check
-	$(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
+	$(RECORD_STAMPS)
 
 # ============================================================================
 # TOP
@@ -176,6 +189,8 @@ top-route: top-cts
 	$(TOP) route
 
 $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_corner.tcl
+	$(STAGE_STATE) --dir $(TOP_RESULTS) --stage 5_1_hold \
+		--after $(TOP_WORK)/logs/asap7/txdfe_top/$(VARIANT)/5_1_grt.log -- 5_1_grt.odb
 	for corner in $(HOLD_CORNERS); do \
 		$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_hold_corner.tcl RUN_LOG_NAME_STEM=5_1_hold_$$corner \
 			CORNERS=$$corner HOLD_CORNER_MARGIN=$(HOLD_CORNER_MARGIN) || exit 1; \
@@ -194,6 +209,7 @@ $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_c
 # The flow's finish runs inside the first round's rule only, as at the tile.
 top-final: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/7_eco_5.done
+	$(RECORD_STAMPS)
 
 # TOP_ECO_ROUTE = whole lets the detailed router move any wire (eco.tcl);
 # bounded routes the changed nets in eco_route.py with all other wiring held,
@@ -206,6 +222,7 @@ TOP_ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.py flow/scripts/t
 
 $(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 	$(TOP) finish
+	$(STAGE_STATE) --dir $(TOP_RESULTS) --stage 7_eco --after $(TOP_RESULTS)/5_route.odb -- $(ECO_STATE)
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_0_clock_slew \
 		CORNERS=typ
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_ROUTE=$(TOP_ECO_ROUTE)
@@ -224,6 +241,7 @@ endif
 # whole die. SCRIPTS are those that only this round reads.
 define eco_round
 $$(TOP_RESULTS)/$(1).done: $$(TOP_RESULTS)/$(2).done $(5)
+	$$(STAGE_STATE) --dir $$(TOP_RESULTS) --stage $(1) --after $$(TOP_RESULTS)/$(2).done -- $$(ECO_STATE)
 	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=$(3) \
 		CORNERS=typ
 	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_ROUTE=whole \
@@ -279,7 +297,7 @@ bump-sources: top-floorplan
 		signoff/txdfe_top.power.toml
 
 top: top-place-check
-	$(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
+	$(RECORD_STAMPS)
 
 # ============================================================================
 # CI

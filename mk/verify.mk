@@ -117,6 +117,21 @@ multicycle-claim-fails: $(CONFIG_TIMING)
 	grep -q "FAIL.*multicycle claim 4: radio 1's access registers load 3 edges after" $(VERIFY)/config_timing/sram_claim4.log
 	$< +test=sram +multicycle_claim=3 >$(VERIFY)/config_timing/sram_claim3.log 2>&1
 
+# The start state of the stages that rewrite their inputs in place, on small
+# files; then on a copy of the script that never puts the files back, which
+# must fail.
+.PHONY: stage-state-check stage-state-check-fails
+stage-state-check:
+	python3 tests/stage_state_test.py
+
+stage-state-check-fails:
+	mkdir -p $(VERIFY)/stage_state
+	sed 's/shutil.copy2(saved \/ name, folder \/ name)/pass/' flow/scripts/stage_state.py \
+		>$(VERIFY)/stage_state/no_put_back.py
+	! cmp -s flow/scripts/stage_state.py $(VERIFY)/stage_state/no_put_back.py
+	! python3 tests/stage_state_test.py $(VERIFY)/stage_state/no_put_back.py >$(VERIFY)/stage_state/no_put_back.log
+	grep -q "^FAIL second start puts the first start's files back" $(VERIFY)/stage_state/no_put_back.log
+
 # ============================================================================
 # CONTINUOUS INTEGRATION
 # ============================================================================
@@ -124,7 +139,7 @@ multicycle-claim-fails: $(CONFIG_TIMING)
 # Checks on sources and the flow through global placement run side by side:
 # signoff takes SIGNOFF_CORES and the flow NUM_CORES.
 ci-verify: model-check tile-vectors tile-vectors-fails bench-limits-fail config-timing multicycle-claim-fails signoff-top-function \
-	signoff-tile-function
+	signoff-tile-function stage-state-check stage-state-check-fails
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory VARIANT=ci floorplan-check-fails

@@ -32,13 +32,21 @@ def digest(repo, inputs):
 
 
 def outputs(work, variant):
+    # With its modification time, or None for a file that another step of a
+    # parallel build removed while the folder was read.
+    def dated(path):
+        try:
+            return path, path.stat().st_mtime
+        except FileNotFoundError:
+            return path, None
+
     for folder in ("objects", "results", "logs", "reports"):
         for base in (work / folder).glob(f"*/*/{variant}"):
             for path in base.rglob("*"):
                 if path.is_file():
-                    yield path
+                    yield dated(path)
     for path in work.glob(f"floorplan_{variant}.mk"):
-        yield path
+        yield dated(path)
 
 
 def tags_file(work, variant):
@@ -54,8 +62,8 @@ def load_tags(work, variant):
 def record(work, variant, current, since):
     tags = load_tags(work, variant)
     written = 0
-    for path in outputs(work, variant):
-        if path.stat().st_mtime >= since:
+    for path, mtime in outputs(work, variant):
+        if mtime is not None and mtime >= since:
             tags[str(path.relative_to(work))] = current
             written += 1
     tags_file(work, variant).write_text(json.dumps(tags, indent=0, sort_keys=True))
@@ -89,7 +97,7 @@ def main():
 
 def restore_check(work, variant, current):
     tags = load_tags(work, variant)
-    present = [str(path.relative_to(work)) for path in outputs(work, variant)]
+    present = [str(path.relative_to(work)) for path, mtime in outputs(work, variant) if mtime is not None]
     if not present:
         return False, "no outputs"
     stale = [name for name in present if tags.get(name) != current]
