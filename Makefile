@@ -10,7 +10,9 @@ VARIANT ?= base
 # Rebuilds follow the content of the flow's inputs, not their dates (see
 # flow/scripts/stage_stamps.py). Sub-makes inherit the start time of the first.
 STAMPS = python3 flow/scripts/stage_stamps.py --work $(BUILD)/txdfe_tile --work $(BUILD)/txdfe_top
-STAMP_SINCE ?= $(shell date +%s)
+ifndef STAMP_SINCE
+STAMP_SINCE := $(shell date +%s)
+endif
 export STAMP_SINCE
 ifeq ($(MAKELEVEL),0)
 $(shell $(STAMPS) restore --variant $(VARIANT))
