@@ -17,9 +17,10 @@ export STAMP_SINCE
 ifeq ($(MAKELEVEL),0)
 $(shell $(STAMPS) restore --variant $(VARIANT))
 endif
-# Tags what this build wrote with the digest of its inputs. Each target that
-# ends a level's stages records, so that a later checkout with the same inputs
-# takes a finished build folder as current instead of building it again.
+# Tags what this build wrote with the digest of its inputs. Each stage target
+# records at its end, so that a later checkout with the same inputs takes a
+# finished build folder as current instead of building it again, also when the
+# build was stopped and resumed.
 RECORD_STAMPS = $(STAMPS) record --variant $(VARIANT) --since $(STAMP_SINCE)
 
 # A stage that rewrites its inputs in place (the hold sessions and each ECO
@@ -62,6 +63,7 @@ TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(TIL
 
 tile-synth:
 	$(TILE) synth
+	$(RECORD_STAMPS)
 
 # The square side follows the synthesised area, so it is derived between
 # synthesis and floorplan and read back by the tile's config. A new side
@@ -75,9 +77,11 @@ tile-size: tile-synth
 
 tile-floorplan: tile-size
 	$(TILE) floorplan
+	$(RECORD_STAMPS)
 
 tile-place: tile-floorplan
 	$(TILE) place
+	$(RECORD_STAMPS)
 
 tile-place-check: tile-place
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place \
@@ -85,9 +89,11 @@ tile-place-check: tile-place
 
 tile-cts: tile-place
 	$(TILE) cts
+	$(RECORD_STAMPS)
 
 tile-route: tile-cts
 	$(TILE) route
+	$(RECORD_STAMPS)
 
 # The last violations are fixed by an ECO on the routed tile, with its routed
 # parasitics, and the final views are written again from it. The flow's finish
@@ -145,6 +151,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txdfe_top/config.mk WORK_HOME=$(TOP_W
 
 top-synth: tile-abstract
 	$(TOP) synth
+	$(RECORD_STAMPS)
 
 # The outline, tile columns and SRAM places follow from the tile's abstract.
 $(TOP_FLOORPLAN_MK): $(TOP_RESULTS)/1_synth.odb $(TILE_RESULTS)/txdfe_tile.lef flow/scripts/top_floorplan.tcl
@@ -156,6 +163,7 @@ top-size: top-synth
 
 top-floorplan: top-size
 	$(TOP) floorplan
+	$(RECORD_STAMPS)
 
 # The floorplan alone: macros, pins, grid and constraints, before any cell moves.
 top-floorplan-check: top-floorplan
@@ -165,6 +173,7 @@ top-floorplan-check: top-floorplan
 
 top-place: top-floorplan
 	$(TOP) place
+	$(RECORD_STAMPS)
 
 top-place-check: top-place
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place \
@@ -179,6 +188,7 @@ top-picture:
 
 top-cts: top-place
 	$(TOP) cts
+	$(RECORD_STAMPS)
 
 # Hold is repaired after global routing once more, a corner at a time, so that
 # the port budgets count from the register that sign-off takes at each corner.
@@ -189,6 +199,7 @@ top-route: top-cts
 	$(TOP) grt
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_hold.done
 	$(TOP) route
+	$(RECORD_STAMPS)
 
 $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_corner.tcl
 	$(STAGE_STATE) --dir $(TOP_RESULTS) --stage 5_1_hold \

@@ -66,7 +66,11 @@ def record(work, variant, current, since):
         if mtime is not None and mtime >= since:
             tags[str(path.relative_to(work))] = current
             written += 1
-    tags_file(work, variant).write_text(json.dumps(tags, indent=0, sort_keys=True))
+    # Written whole under another name and renamed, so that records of parallel
+    # stages never leave a torn file: the last one stands.
+    staging = tags_file(work, variant).with_suffix(f".{os.getpid()}.tmp")
+    staging.write_text(json.dumps(tags, indent=0, sort_keys=True))
+    os.replace(staging, tags_file(work, variant))
     print(f"stage_stamps: {work.name}: {written} outputs tagged {current[:12]}")
 
 
