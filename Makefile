@@ -106,10 +106,12 @@ tile-final: tile-route
 
 $(TILE_RESULTS)/7_eco.done: $(TILE_RESULTS)/5_route.odb flow/scripts/eco.tcl
 	$(TILE) finish
-	$(STAGE_STATE) --dir $(TILE_RESULTS) --stage 7_eco --after $(TILE_RESULTS)/5_route.odb -- $(ECO_STATE)
+	$(STAGE_STATE) --dir $(TILE_RESULTS) --stage 7_eco --done $@ --after $(TILE_RESULTS)/5_route.odb -- $(ECO_STATE)
+	$(RECORD_STAMPS)
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(TILE) do-6_report do-gds
 	touch $@
+	$(RECORD_STAMPS)
 
 # The top's views of the tile, one corner per session, from the finished tile.
 # CI takes them from the placed tile (TILE_ABSTRACT_SOURCE = 3_place). The slow
@@ -202,13 +204,15 @@ top-route: top-cts
 	$(RECORD_STAMPS)
 
 $(TOP_RESULTS)/5_1_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_hold_corner.tcl
-	$(STAGE_STATE) --dir $(TOP_RESULTS) --stage 5_1_hold \
+	$(STAGE_STATE) --dir $(TOP_RESULTS) --stage 5_1_hold --done $@ \
 		--after $(TOP_WORK)/logs/asap7/txdfe_top/$(VARIANT)/5_1_grt.log -- 5_1_grt.odb
+	$(RECORD_STAMPS)
 	for corner in $(HOLD_CORNERS); do \
 		$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_hold_corner.tcl RUN_LOG_NAME_STEM=5_1_hold_$$corner \
 			CORNERS=$$corner HOLD_CORNER_MARGIN=$(HOLD_CORNER_MARGIN) || exit 1; \
 	done
 	touch $@
+	$(RECORD_STAMPS)
 
 # As at the tile, the last violations are fixed by an ECO on the routed top, in
 # rounds, each with its reason at its rule below. Each lists the clock pins over the slew limit at TT, repairs on
@@ -235,7 +239,8 @@ TOP_ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_route.py flow/scripts/t
 
 $(TOP_RESULTS)/7_eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SCRIPTS)
 	$(TOP) finish
-	$(STAGE_STATE) --dir $(TOP_RESULTS) --stage 7_eco --after $(TOP_RESULTS)/5_route.odb -- $(ECO_STATE)
+	$(STAGE_STATE) --dir $(TOP_RESULTS) --stage 7_eco --done $@ --after $(TOP_RESULTS)/5_route.odb -- $(ECO_STATE)
+	$(RECORD_STAMPS)
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=7_0_clock_slew \
 		CORNERS=typ
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_ROUTE=$(TOP_ECO_ROUTE)
@@ -247,6 +252,7 @@ ifeq ($(TOP_ECO_ROUTE),bounded)
 endif
 	$(TOP) do-6_report do-gds
 	touch $@
+	$(RECORD_STAMPS)
 
 # A later round: eco_round NAME,PREVIOUS,LIST_STEM,SETTINGS,SCRIPTS. It lists
 # the clock pins over the slew limit at TT, then runs eco.tcl on the previous
@@ -254,13 +260,15 @@ endif
 # whole die. SCRIPTS are those that only this round reads.
 define eco_round
 $$(TOP_RESULTS)/$(1).done: $$(TOP_RESULTS)/$(2).done $(5)
-	$$(STAGE_STATE) --dir $$(TOP_RESULTS) --stage $(1) --after $$(TOP_RESULTS)/$(2).done -- $$(ECO_STATE)
+	$$(STAGE_STATE) --dir $$(TOP_RESULTS) --stage $(1) --done $$@ --after $$(TOP_RESULTS)/$(2).done -- $$(ECO_STATE)
+	$$(RECORD_STAMPS)
 	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/top_clock_slew_list.tcl RUN_LOG_NAME_STEM=$(3) \
 		CORNERS=typ
 	$$(TOP) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_ROUTE=whole \
 		ECO_NAME=$(1) ECO_DRC_REPORT=$(2)_drc.rpt $(4)
 	$$(TOP) do-6_report do-gds
 	touch $$@
+	$$(RECORD_STAMPS)
 endef
 
 $(eval $(call eco_round,7_eco_2,7_eco,7_4_clock_slew,ECO_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) TOP_PORT_WINDOW=1))

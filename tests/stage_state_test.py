@@ -5,7 +5,8 @@
 
 A stage run again must start from the files it first found, not from what it
 wrote; once an earlier stage writes its output again, the files as they are
-become the start state; a missing file stops the stage. Prints one line a
+become the start state; a missing file stops the stage, and so does a
+finished stage with no saved state, whose files are its own output. Prints one line a
 case and exits 1 if any case fails.
 """
 import os
@@ -19,9 +20,15 @@ SCRIPT = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().pa
 FILES = ["6_1_fill.odb", "6_1_fill.sdc", "6_final.spef"]
 
 
-def begin(folder, after):
+def begin(folder, after, done=None):
+    finished = ["--done", str(done)] if done else []
     return subprocess.run([sys.executable, str(SCRIPT), "begin", "--dir", str(folder), "--stage", "7_eco_2",
-                           "--after", str(after), "--", *FILES], capture_output=True, text=True)
+                           *finished, "--after", str(after), "--", *FILES], capture_output=True, text=True)
+
+
+def dated(path, offset):
+    stamp = time.time() + offset
+    os.utime(path, (stamp, stamp))
 
 
 def contents(folder):
@@ -93,7 +100,27 @@ def main():
         no_after = begin(folder, done)
         case("a missing earlier output stops the stage", no_after.returncode != 0, no_after.stdout)
 
-    print(f"stage_state_test: {'FAIL' if failures else 'PASS'}, {failures} of 7 cases failed")
+    with tempfile.TemporaryDirectory() as tmp:
+        folder = Path(tmp)
+        previous = folder / "7_eco.done"
+        done = folder / "7_eco_2.done"
+        previous.write_text("")
+        done.write_text("")
+        write(folder, "round 2, finished")
+        dated(previous, -20)
+        dated(done, -10)
+        own = begin(folder, previous, done)
+        case("a finished stage with no saved state stops the stage",
+             own.returncode != 0 and not (folder / "7_eco_2.start").exists(), own.stdout)
+
+        write(folder, "round 1, after round 2")
+        dated(previous, -5)
+        fresh = begin(folder, previous, done)
+        case("an earlier stage written after the finished stage makes the files the start",
+             fresh.returncode == 0 and (folder / "7_eco_2.start" / FILES[0]).read_text() == f"{FILES[0]} round 1, after round 2\n",
+             f"{fresh.stdout}{fresh.stderr}")
+
+    print(f"stage_state_test: {'FAIL' if failures else 'PASS'}, {failures} of 9 cases failed")
     return 1 if failures else 0
 
 

@@ -9,8 +9,12 @@ and puts them back each later time, so every run of the stage starts from the
 same files. The saved copy stands only while it is newer than each --after
 file, the outputs of the stages before it that it does not rewrite: once one
 of those is written again, the files are taken as they are and saved anew.
+With no saved copy, a stage whose --done file is newer than every --after
+file has already run on these files, which are then its own output: begin
+fails, and the stage before it must run again (a build folder from before
+this script).
 
-    stage_state.py begin --dir RESULTS --stage NAME --after FILE... -- FILE...
+    stage_state.py begin --dir RESULTS --stage NAME --done FILE --after FILE... -- FILE...
 """
 import argparse
 import shutil
@@ -18,7 +22,7 @@ import sys
 from pathlib import Path
 
 
-def begin(folder, stage, after, names):
+def begin(folder, stage, done, after, names):
     saved = folder / f"{stage}.start"
     files = [folder / name for name in names]
     missing = [str(path) for path in files if not path.is_file()]
@@ -42,6 +46,13 @@ def begin(folder, stage, after, names):
         reason = f"{', '.join(newer)} written since" if newer else "incomplete"
         print(f"stage_state: {stage}: saved start state dropped ({reason})")
         shutil.rmtree(saved)
+    finished = Path(done) if done else None
+    if finished is not None and finished.is_file() and \
+            all(path.stat().st_mtime < finished.stat().st_mtime for path in upstream):
+        print(f"stage_state: {stage}: no saved start state, and the stage has run since "
+              f"{', '.join(path.name for path in upstream)}: its files are its own output; "
+              "run the stage before it again", file=sys.stderr)
+        return 1
     staging = folder / f"{stage}.start.tmp"
     shutil.rmtree(staging, ignore_errors=True)
     staging.mkdir()
@@ -57,10 +68,11 @@ def main():
     parser.add_argument("action", choices=["begin"])
     parser.add_argument("--dir", required=True, help="the results folder that holds the files")
     parser.add_argument("--stage", required=True, help="the stage's name")
+    parser.add_argument("--done", help="the file that the stage writes when it ends")
     parser.add_argument("--after", nargs="*", default=[], help="outputs of earlier stages")
     parser.add_argument("files", nargs="+", help="files in --dir that the stage rewrites")
     args = parser.parse_args()
-    return begin(Path(args.dir), args.stage, args.after, args.files)
+    return begin(Path(args.dir), args.stage, args.done, args.after, args.files)
 
 
 if __name__ == "__main__":
