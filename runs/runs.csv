@@ -144,3 +144,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or
 2026-12-25-walk-dry-run,2026-12-25,both,walk,,,,,,,,997ce1b and 25c1cdf on the build folder of txdfe_top-9,make -n top-final with the flow inputs dated back: at 997ce1b the walk calls the flow's finish on the tile and on the top and the tile's finish lists the GDS merge; at 25c1cdf no finish and every flow target it calls has nothing to be done
 2026-12-25-tile-route-6,2026-12-25,txdfe_tile,6_final,,,,0,0,,,25c1cdf,tile built from an empty build folder of its own with finish inside the 7_eco.done rule (8 threads; 47.6 min): detailed routing 10959/1296/836/23/3/3/0 and 143957 um as tile-route-4; GDS e7da3593 streamed at 06:01:51 and unchanged after a second walk (make tile-abstract tile-leakage; 19 min) beside txdfe_tile-11
 2026-12-25-signoff-txdfe_tile-11,2026-12-25,txdfe_tile,signoff,6.2,,9.9,,0,5617,38473,25c1cdf (tile of tile-route-6),make signoff-run-txdfe_tile at -j6 in a clone without locked limits (15 min): SIGNOFF PASS with 27 checks (lock not applicable); every figure equals txdfe_tile-8; mutants 30 of 30 and 20 of 20 caught; its report's GDS checksum is the one the walk left
+2026-12-25-tile-resume-1,2026-12-25,txdfe_tile,7_eco,,,,0,0,,,ce2973f,tile from an empty build folder (8 threads) stopped at 07:56 in the ECO's report after 40.6 min and resumed (3 min 56 s): 3 files put back from the saved start state; 6_1_fill.odb 6_final.def and 6_final.v equal tile-route-6; a new clone found 6 of 123 outputs untagged
+2026-12-25-tile-resume-2,2026-12-25,txdfe_tile,7_eco,,,,0,0,,,89b2c42,as tile-resume-1 (stopped at 08:42 after 36.5 min; resumed in 4 min 8 s) with the same outputs; a new clone takes all 123 outputs as built from its inputs with nothing to do; a comment added to eco.tcl reran the ECO alone from its saved start state with the same outputs

@@ -287,23 +287,25 @@ The project needs these installed tools, used where they lie:
 make ci
 ```
 
-`make ci` is what continuous integration runs (`.ci/run` installs the packages first). It runs the model's own
-checks and the filter's mask check (and shows both failing on a bad input), replays the model's golden vectors on the
-tile's RTL, runs `signoff run --only lock,design,bench` at both levels and coverage and mutants at the top, shows
-the bench failing on each of its three goal checks (`make bench-limits-fail`), runs the five directed
-configuration-timing runs (`make config-timing`), takes the tile through global
-placement in its CI variant, holds it to the floorplan and scan targets, and runs `signoff run --early` on the placed
-tile and on the top's synthesized netlist. The goals item is left to the full sign-off run: the locked limits bound
-each level's die area, which only a run on the final database measures, and `--only goals` without it is an error.
-In CI the bench holds its three goals itself (rate at least 3,200 MS/s on every chain, latency at most 24 cycles,
-spread 0), and fails the bench item when one is missed.
+`make ci` is what continuous integration runs (`.ci/run` installs the packages first). It runs the model's own checks
+and the filter's mask check (and shows both failing on a bad input), replays the model's golden vectors on the tile's
+RTL, runs `signoff run --only lock,design,bench` at both levels and coverage and mutants at the top, shows the bench
+failing on each of its three goal checks (`make bench-limits-fail`), runs the five directed configuration-timing runs
+(`make config-timing`), checks the saved start state of the stages that rewrite their inputs on small files and shows
+that check failing on a copy of the script that never puts them back (`make stage-state-check stage-state-check-fails`),
+takes the tile through global placement in its CI variant, holds it to the floorplan and scan targets, and runs `signoff
+run --early` on the placed tile and on the top's synthesized netlist. The goals item is left to the full sign-off run:
+the locked limits bound each level's die area, which only a run on the final database measures, and `--only goals`
+without it is an error. In CI the bench holds its three goals itself (rate at least 3,200 MS/s on every chain, latency
+at most 24 cycles, spread 0), and fails the bench item when one is missed.
 
-On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 21 seconds at commit 9f3efad (8 cores for the
-flow and 6 for signoff, side by side), in 68 minutes at commit b707704, which changed the top's RTL, run at the
-lowest priority beside a 14-thread routing run, in 16 minutes 50 seconds at commit 03dd34c, and in 23 minutes
-6 seconds at commit ab8676c (the RTL of the column stages, the top's new flow scripts and the leakage recovery), on a
-machine that other runs kept at a load of 13 to 20; later commits change documents, run records and the leakage
-configuration's targets, which CI does not read.
+On a clean clone with an empty HOME, `.ci/run` passed in 22 minutes 21 seconds at commit 9f3efad (8 cores for the flow
+and 6 for signoff, side by side), in 68 minutes at commit b707704, which changed the top's RTL, run at the lowest
+priority beside a 14-thread routing run, in 16 minutes 50 seconds at commit 03dd34c, and in 23 minutes 6 seconds at
+commit ab8676c (the RTL of the column stages, the top's new flow scripts and the leakage recovery), on a machine that
+other runs kept at a load of 13 to 20; later commits change documents, run records and the leakage configuration's
+targets, which CI does not read. At commit 89b2c42 (saved start states and stage stamps in the flow) it passed in 8
+minutes 30 seconds beside an 8-thread tile build.
 
 Other targets:
 
@@ -321,6 +323,14 @@ Other targets:
   fixed count and the signed-off tile was built on 8. `make -k` shows every result. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to every
   run; a release run compares its figures with runs/signoff.csv and cannot write them (`--record` with `--release`
   is refused), so the record is written by a run of its own.
+* A build stopped part way resumes with the same target. Each stage target tags what the build wrote with the
+  digest of the flow's inputs (flow/scripts/stage_stamps.py), so a new checkout of the same inputs takes the build
+  folder as current. The stages that rewrite their inputs in place, the top's hold sessions and each ECO round, save
+  those files when they first start and put them back when they run again (flow/scripts/stage_state.py), so a round
+  stopped part way, or run again after a change to its scripts, starts from the files it first found; in a build
+  folder made before commit 08a48fd such a stage stops instead, since its files are its own output. The flow's
+  finish runs only inside each level's first ECO rule, so each GDS is streamed once per routed database
+  (runs/2026-12-25-gds-stream-once.rst, runs/2026-12-25-resumed-builds.rst).
 * `make tile-leakage` recovers leakage on the closed tile (variant `leak`, from `LEAK_SOURCE`; each corner's
   parasitics link to the flow's own extraction, which equals sign-off's), `make top-leakage` does the same at the top
   on the recovered tile, and `make vt-report` gives each level's and the whole block's Vt mix and TT leakage before
