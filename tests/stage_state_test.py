@@ -44,8 +44,7 @@ def written_again(path, saved):
     # The earlier output written after the saved state, whatever the file
     # system's resolution: the saved state is dated back instead of the
     # output forward, so that a state saved from now on is the newer.
-    stamp = time.time() - 10
-    os.utime(saved, (stamp, stamp))
+    dated(saved, -10)
     path.write_text("")
 
 

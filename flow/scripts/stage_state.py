@@ -25,14 +25,10 @@ from pathlib import Path
 def begin(folder, stage, done, after, names):
     saved = folder / f"{stage}.start"
     files = [folder / name for name in names]
-    missing = [str(path) for path in files if not path.is_file()]
+    upstream = [Path(path) for path in after]
+    missing = [str(path) for path in files + upstream if not path.is_file()]
     if missing:
         print(f"stage_state: {stage}: missing {' '.join(missing)}", file=sys.stderr)
-        return 1
-    upstream = [Path(path) for path in after]
-    absent = [str(path) for path in upstream if not path.is_file()]
-    if absent:
-        print(f"stage_state: {stage}: missing {' '.join(absent)}", file=sys.stderr)
         return 1
     if saved.is_dir():
         stamp = saved.stat().st_mtime
